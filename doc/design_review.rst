@@ -1,0 +1,141 @@
+ndpsync design review
+=====================
+
+The plan was reviewed against the requirements alone, before any design
+work, by working concrete cases through it. A second review of the plan
+added three cases (R11 to R13). Each row gives the failing case, its
+severity, the change made to the plan, and the run or script that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With two bits per bin the LTF table held only the 320 MHz sequence, and
+       the sequences are not nested, so a 20 MHz NDP after a 320 MHz boot load
+       correlated against the wrong signs and the 320 MHz DC nulls.
+     - serious
+     - One sign bit per bin, each bandwidth at its own base word (124 of 128
+       words). Grid and pilot bins are fixed rules in the RTL.
+     - ``bandwidths``: every bandwidth in a row after one table load
+   * - R2
+     - Nothing marked the start of an NDP. After a core reset in symbol 3, or
+       one symbol with a wrong ``s_fft_tlast``, the block framed the rest as a
+       new NDP and stayed out of step.
+     - serious
+     - A start bit in ``s_fft_tuser``. After a core reset or a framing error
+       beats are discarded up to the next start beat, and the error is
+       counted.
+     - ``core_reset`` and ``framing``: short, long and unmarked symbols,
+       invalid descriptors, a start beat in mid-NDP, each followed by a good
+       NDP
+   * - R3
+     - A synchronous reset behind a closed clock gate does nothing, so
+       registers gated by AXI4-Lite writes kept their values through a
+       register reset, and a read pipeline held by backpressure kept its
+       rows through a core reset.
+     - serious
+     - A gate whose group holds reset flops is opened by its domain's reset,
+       and a core reset empties the output buffer that causes the hold.
+     - ``reg_reset``: every register read after a reset; ``core_reset``:
+       reset with ``m_est_tready`` held low, then a new NDP
+   * - R4
+     - Registered ready outputs stayed high for up to a period after a reset
+       was asserted, so a transfer could complete on the edge that reset the
+       logic behind it. The SLVERR decision sampled the core's reset
+       asynchronously.
+     - serious
+     - Every ready output is gated by its domain's clocked reset. The core
+       answers every access itself, with logic that the core reset does not
+       clear, so the response always matches what was done.
+     - ``core_reset`` and ``reg_reset``: resets with a transfer pending and
+       an access in the first cycle after each reset
+   * - R5
+     - A new NDP was accepted once pass 2 had finished reading. With
+       ``m_est_tready`` low on the last beats the hold froze the bank
+       registers that the new NDP's first write needed.
+     - serious
+     - A new NDP is accepted only after the last estimate beat of the
+       previous one is taken.
+     - ``backpressure``: long stalls on the last beats, then the next NDP at
+       once
+   * - R6
+     - The ramp estimator took every adjacent grid pair as 4 bins apart. The
+       320 MHz grid has gaps of 8 and 24 bins at the subblock centres and
+       joins, which left 0.27 turn of error at bin 2,036 for 100 ns.
+     - serious
+     - Only pairs exactly 4 bins apart are accumulated, and every phasor is
+       computed from the tone's actual bin index.
+     - ``ramp``: residual delay at 20 and 320 MHz, bit-exact against the
+       model; the model's own check against the ideal step
+   * - R7
+     - Each read served 8/L cycles from one capture register, so the last row
+       pair reached the output register 14 cycles after its address register,
+       against the bound of 12.
+     - serious
+     - The macros are read every cycle at the held address, with the pair
+       multiplexer and lane select ahead of an L x 32-bit capture register,
+       so every row takes 11 cycles.
+     - the project's latency script on the RTL, against 12 cycles
+   * - R8
+     - The pass length assumed 1,024 grid tones at 320 MHz. The grid has
+       1,000, so reading all 512 addresses would have sent 24 stale tones.
+     - moderate
+     - The word count of each bandwidth comes from its grid, and the pass and
+       drain bounds are upper bounds.
+     - ``workload``: exactly 2,000 beats at 320 MHz and ``pass_cycles``
+   * - R9
+     - The unit table priced a complex 16x12 multiply at 2,500 cells but gave
+       a lane's eight of them 19,000 with the phasor generators, and the ramp
+       estimator's two complex multiplies 3,000.
+     - moderate
+     - The phasor generators are a shared unit, the ramp correlation runs on
+       the idle stream-0 multipliers in pass 1, and the first synthesis sets
+       the cell figures and LANES.
+     - first synthesis cell count by unit, in the run records
+   * - R10
+     - The output budgets (285 ps and 320 ps of 709 ps) seemed not to survive
+       a balanced tree's insertion delay of about 300 ps.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, and the integration notes publish the insertion delay.
+     - sign-off timing and clocks checks in func mode
+   * - R11
+     - The Ng=4 grid and the pilots overlap (±24, ±92, ±400 and ±468 in every
+       80 MHz subblock, 32 tones at 320 MHz). Pilots carry the mapping
+       matrix's first row on every stream, so at those tones the unmapping
+       gave stream 0 the sum of all streams and the others zero, and the ramp
+       correlation used the false values.
+     - serious
+     - A grid bin that is a pilot is replaced by the used non-pilot bin two
+       above it, with its own LTF sign and bin index. Its gaps are then 2 and
+       6, so the ramp correlation leaves it out.
+     - the model's physical check (stream separation at every tone);
+       ``bandwidths`` bit-exact at every bandwidth
+   * - R12
+     - The read pipeline was held whenever the registered ``m_est_tready``
+       was low, with no condition that a beat was waiting. A receiver that
+       raises TREADY only after it sees TVALID, which AXI4-Stream allows,
+       deadlocked the block before pass 1.
+     - serious
+     - The pipeline is held only while the two-entry output buffer is full,
+       and the live ``m_est_tready`` takes beats from it. The buffer fills
+       only in pass 2.
+     - ``backpressure``: a receiver that waits for TVALID
+   * - R13
+     - The synchronizer's output cleared at once on an asynchronous
+       assertion and drove synchronous resets, clock-gate overrides and ready
+       outputs directly, so an assertion just before an edge split the
+       logic between reset and next state and could cut a clock-gate pulse.
+     - serious
+     - Each synchronizer is followed by two plain flops in its domain, and
+       the second drives every synchronous reset, gate override and ready
+       gating as a timed path.
+     - ``core_reset`` and ``reg_reset``: assertions between clock edges;
+       sign-off timing of the reset fan-out
