@@ -130,7 +130,8 @@ NDP in *receive*. In *receive*, beat *j* of symbol *n* must have
 a start beat, or a start beat with an invalid descriptor is a framing error:
 the error is counted, and the input returns to *idle*. A start beat that
 arrives in *receive* ends the NDP in progress with a framing error and is
-itself discarded. After the last beat of symbol *N_LTF* - 1 the input waits
+itself discarded. A start beat with ``s_fft_tlast`` set is a framing error,
+since no symbol is one beat long. After the last beat of symbol *N_LTF* - 1 the input waits
 in *passes* until the last estimate beat has been taken.
 
 The input accepts at most one beat every fourth cycle: after a beat is
@@ -177,10 +178,11 @@ The phase removed from symbol *n* is the prediction
    p(1) = CFO phase step
    p(n) = 2 * theta(n-1) - theta(n-2)      for n >= 2, modulo 2^16
 
-The last pilot of a symbol lies at least 44 beats before its end at every
-bandwidth but 20 MHz, where it lies 12 beats before the end and the first grid
-bin of the next symbol 6 beats after it. At one beat every fourth cycle that
-leaves 72 cycles for the correlation sum and the angle.
+The prediction for symbol *n* needs the angle of symbol *n - 1*. The
+shortest distance from the last pilot of a symbol to the first grid bin of
+the next is 18 beats, at 20 MHz (the last pilot 12 beats before the end of
+the symbol, the first grid bin 6 beats after its start). At one beat every
+fourth cycle that leaves 72 cycles for the correlation sum and the angle.
 
 Write rotator
 ~~~~~~~~~~~~~
@@ -265,7 +267,8 @@ For a row (one chain of one tone) the LTF values are *y(n)* for
    x(s) = sat(rs(sum over n of T(s, n), 12 + log2 D), 16)    for s < N_LTF
    x(s) = 0                                                  for s >= N_LTF
 
-where *D* is 1, 2, 4, 8 and 8 for 1, 2, 4, 6 and 8 LTF symbols, and *T(s, n)*
+where *D* is 1, 2, 4, 8 and 8 for 1, 2, 4, 6 and 8 LTF symbols (so six
+symbols give 0.75 of the channel), and *T(s, n)*
 is *y(n)* multiplied by 4096 times conj(P(s, n)), computed exactly. The
 mapping matrices P are those of IEEE Std 802.11be, clause 36 (EHT-LTF
 mapping), with streams as rows and symbols as columns:
@@ -329,9 +332,14 @@ where *x0(t, c)* is stream 0 of chain *c* at tone *t* and the accumulator is
    A   = angle(acc)               (signed 16 bits)
    rho = rs(A, 2)                 (per-bin step, signed)
 
-The RAMP register shows *rho* as a 16-bit value. A residual delay of
-*tau* turns tone *k* by about *k* \* 78.125 kHz \* *tau*, so the estimator's
-range is ±1.6 us, half a turn over four bins.
+The RAMP register shows *rho* as a 16-bit value, also when RAMP_BYPASS is
+set. A residual delay has the sign convention of the cyclic shift, so a delay
+of +100 ns gives *rho* near -512. The estimator's range is ±1.6 us, half a
+turn over four bins. On a flat noise-free channel the reference model's
+*rho* lies within 2 LSB of the ideal step at 20 MHz (4 LSB at 8 LTF, where
+stream 0 is a smaller share of full scale) and within 1 LSB at 320 MHz, and
+with noise 30 dB down within 13 LSB at 20 MHz. On a channel with delay spread
+*rho* also takes up stream 0's own mean delay, which is wanted.
 
 Estimate output
 ~~~~~~~~~~~~~~~
