@@ -366,7 +366,7 @@ Cycle    Stage                                               Place
 3        transport register                                  north strip
 4 to 6   unmapping butterflies, sixth-root terms             north strip
 7        scaling, rounding and saturation                    north strip
-8 to 10  rotator multiply in two stages, round and saturate  north strip
+8 to 10  rotator multiply, rounding, saturation               north strip
 11       estimate output register                            north edge
 =======  ==================================================  ================
 
