@@ -16,39 +16,31 @@ module complex_mult_round #(
     // The sum never exceeds 2^(A_WIDTH + B_WIDTH - 1) in magnitude,
     // so the rounded value always fits in SUM_WIDTH - SHIFT bits.
     localparam SUM_WIDTH = A_WIDTH + B_WIDTH + 1;
-    localparam KEEP_LOW = SHIFT > 0 ? SHIFT - 1 : 0;
-    localparam KEEP_WIDTH = SUM_WIDTH - KEEP_LOW;
     localparam ROUND_WIDTH = SUM_WIDTH - SHIFT;
     localparam CLAMP_WIDTH = ROUND_WIDTH > OUT_WIDTH ? ROUND_WIDTH : OUT_WIDTH;
 
-    // multiply and add
-    wire signed [SUM_WIDTH-1:0] sum_re = $signed(a_re) * $signed(b_re) - $signed(a_im) * $signed(b_im);
-    wire signed [SUM_WIDTH-1:0] sum_im = $signed(a_re) * $signed(b_im) + $signed(a_im) * $signed(b_re);
+    // products
+    localparam PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
 
-    // bits below SHIFT - 1 are not needed for rs()
-    reg signed [KEEP_WIDTH-1:0] kept_re;
-    reg signed [KEEP_WIDTH-1:0] kept_im;
+    reg signed [PRODUCT_WIDTH-1:0] real_real;
+    reg signed [PRODUCT_WIDTH-1:0] imag_imag;
+    reg signed [PRODUCT_WIDTH-1:0] real_imag;
+    reg signed [PRODUCT_WIDTH-1:0] imag_real;
 
     always @(posedge clk) begin
-        kept_re <= sum_re[SUM_WIDTH-1:KEEP_LOW];
-        kept_im <= sum_im[SUM_WIDTH-1:KEEP_LOW];
+        real_real <= $signed(a_re) * $signed(b_re);
+        imag_imag <= $signed(a_im) * $signed(b_im);
+        real_imag <= $signed(a_re) * $signed(b_im);
+        imag_real <= $signed(a_im) * $signed(b_re);
     end
 
-    // rounding
-    localparam signed [KEEP_WIDTH-1:0] ONE = 1;
+    // sums with the rounding half
+    localparam signed [SUM_WIDTH-1:0] HALF = SHIFT > 0 ? (1 <<< (SHIFT - 1)) : 0;
 
-    wire signed [KEEP_WIDTH-1:0] half_re;
-    wire signed [KEEP_WIDTH-1:0] half_im;
-
-    generate
-        if (SHIFT > 0) begin : g_round
-            assign half_re = (kept_re + ONE) >>> 1;
-            assign half_im = (kept_im + ONE) >>> 1;
-        end else begin : g_exact
-            assign half_re = kept_re;
-            assign half_im = kept_im;
-        end
-    endgenerate
+    wire signed [SUM_WIDTH-1:0] sum_re = real_real - imag_imag + HALF;
+    wire signed [SUM_WIDTH-1:0] sum_im = real_imag + imag_real + HALF;
+    wire signed [SUM_WIDTH-1:0] half_re = sum_re >>> SHIFT;
+    wire signed [SUM_WIDTH-1:0] half_im = sum_im >>> SHIFT;
 
     reg signed [ROUND_WIDTH-1:0] rounded_re;
     reg signed [ROUND_WIDTH-1:0] rounded_im;

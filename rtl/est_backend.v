@@ -26,6 +26,35 @@ module est_backend #(parameter LANES = 2) (
     localparam COLLECT = 7 - TONE_ROWS;
     localparam LAST_STAGE = 10;
 
+    // The start and the configuration are registered on entry, so that the wide fan-out
+    // of these static inputs begins at local flops.
+    wire config_clk;
+    reg  [2:0] pass_bandwidth;
+    reg  [3:0] pass_ltf_count;
+    reg        pass_bypass;
+    reg        begin_pass;
+
+    clock_gate u_config_gate (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(config_clk)
+    );
+
+    always @(posedge config_clk) begin
+        pass_bandwidth <= bandwidth;
+        pass_ltf_count <= ltf_count;
+        pass_bypass <= ramp_bypass;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            begin_pass <= 1'b0;
+        end else begin
+            begin_pass <= start;
+        end
+    end
+
     // pass sequencer
     wire        resume;
     wire        lead_valid;
@@ -33,7 +62,6 @@ module est_backend #(parameter LANES = 2) (
     wire [11:0] lead_bin;
     wire [4:0]  lead_gap;
     wire        lead_first;
-    wire [9:0]  issue_tone;
     wire        issue_gap4;
     wire        issue_second;
     wire        issue_last;
@@ -42,9 +70,9 @@ module est_backend #(parameter LANES = 2) (
         .clk(clk),
         .rst(rst),
         .scan_en(scan_en),
-        .start(start),
+        .start(begin_pass),
         .resume(resume),
-        .bandwidth(bandwidth),
+        .bandwidth(pass_bandwidth),
         .adv(adv),
         .lead_valid(lead_valid),
         .lead_row(lead_row),
@@ -54,7 +82,6 @@ module est_backend #(parameter LANES = 2) (
         .rd_en(rd_en),
         .rd_word(rd_word),
         .rd_row(rd_row),
-        .tone(issue_tone),
         .gap4(issue_gap4),
         .second_pass(issue_second),
         .last(issue_last)
@@ -79,10 +106,9 @@ module est_backend #(parameter LANES = 2) (
     );
 
     reg [LAST_STAGE:0] valid;
-    reg [LAST_STAGE:0] second;
+    reg [LAST_STAGE:0] second_pass;
     reg [LAST_STAGE:0] gap4;
     reg [LAST_STAGE:0] last;
-    reg [9:0]          tone [0:LAST_STAGE];
     reg [2:0]          row [0:LAST_STAGE];
     integer stage;
 
@@ -95,18 +121,16 @@ module est_backend #(parameter LANES = 2) (
     end
 
     always @(posedge meta_clk) begin
-        second <= {second[LAST_STAGE-1:0], issue_second};
+        second_pass <= {second_pass[LAST_STAGE-1:0], issue_second};
         gap4 <= {gap4[LAST_STAGE-1:0], issue_gap4};
         last <= {last[LAST_STAGE-1:0], issue_last};
-        tone[0] <= issue_tone;
         row[0] <= rd_row;
         for (stage = 1; stage <= LAST_STAGE; stage = stage + 1) begin
-            tone[stage] <= tone[stage-1];
             row[stage] <= row[stage-1];
         end
     end
 
-    wire [LAST_STAGE:0] emit = valid & second;
+    wire [LAST_STAGE:0] emit = valid & second_pass;
 
     // transport register
     wire transport_clk;
@@ -126,12 +150,13 @@ module est_backend #(parameter LANES = 2) (
     // phasors
     wire [15:0]  ramp;
     wire [191:0] phasors;
+    wire [23:0]  phasor0_next;
 
     phasor_unit #(.LANES(LANES)) u_phasors (
         .clk(clk),
         .scan_en(scan_en),
         .adv(adv),
-        .bandwidth(bandwidth),
+        .bandwidth(pass_bandwidth),
         .ramp(ramp),
         .lead_valid(lead_valid),
         .lead_row(lead_row),
@@ -140,13 +165,14 @@ module est_backend #(parameter LANES = 2) (
         .lead_first(lead_first),
         .collect_valid(valid[COLLECT]),
         .collect_row(row[COLLECT]),
-        .phasors(phasors)
+        .phasors(phasors),
+        .phasor0_next(phasor0_next)
     );
 
     // unmapping and rotation, one lane per row of the cycle
-    wire [LANES*32-1:0]  first_stream;
-    wire [LANES*24-1:0]  reference;
-    wire [LANES*32-1:0]  first_product;
+    wire [LANES*32-1:0]  stream0;
+    wire [LANES*24-1:0]  stream0_phasor;
+    wire [LANES*32-1:0]  stream0_product;
     wire [LANES*256-1:0] row_data;
 
     genvar l;
@@ -154,7 +180,7 @@ module est_backend #(parameter LANES = 2) (
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
             wire unmap_clk;
-            wire first_clk;
+            wire stream0_clk;
             wire rotator_clk;
             wire [255:0] symbols;
             wire [255:0] streams;
@@ -172,19 +198,19 @@ module est_backend #(parameter LANES = 2) (
 
             unmap_lane u_unmap (
                 .clk(unmap_clk),
-                .ltf_count(ltf_count),
+                .ltf_count(pass_ltf_count),
                 .ltf_values(symbols),
                 .stream_values(streams)
             );
 
-            assign first_stream[32*l +: 32] = streams[31:0];
+            assign stream0[32*l +: 32] = streams[31:0];
 
             // stream 0 also forms the ramp correlation in pass 1
-            clock_gate u_first_gate (
+            clock_gate u_stream0_gate (
                 .clk(clk),
                 .enable(adv & (|valid[9:7])),
                 .test_enable(scan_en),
-                .gated_clk(first_clk)
+                .gated_clk(stream0_clk)
             );
 
             clock_gate u_rotator_gate (
@@ -194,17 +220,15 @@ module est_backend #(parameter LANES = 2) (
                 .gated_clk(rotator_clk)
             );
 
-            wire [23:0] first_phasor = second[7] ? phasors[23:0] : reference[24*l +: 24];
-
             for (s = 0; s < 8; s = s + 1) begin : g_stream
-                wire [23:0] phasor = (s == 0) ? first_phasor : phasors[24*s +: 24];
+                wire [23:0] phasor = (s == 0) ? stream0_phasor[24*l +: 24] : phasors[24*s +: 24];
                 wire [15:0] product_re;
                 wire [15:0] product_im;
 
                 wire stream_clk;
 
                 if (s == 0) begin : g_ramp_clock
-                    assign stream_clk = first_clk;
+                    assign stream_clk = stream0_clk;
                 end else begin : g_rotator_clock
                     assign stream_clk = rotator_clk;
                 end
@@ -227,7 +251,7 @@ module est_backend #(parameter LANES = 2) (
                 assign row_data[256*l + 32*s +: 32] = {product_im, product_re};
             end
 
-            assign first_product[32*l +: 32] = row_data[256*l +: 32];
+            assign stream0_product[32*l +: 32] = row_data[256*l +: 32];
         end
     endgenerate
 
@@ -237,13 +261,15 @@ module est_backend #(parameter LANES = 2) (
         .rst(rst),
         .scan_en(scan_en),
         .adv(adv),
-        .start(start),
-        .ramp_bypass(ramp_bypass),
-        .first_stream(first_stream),
-        .reference(reference),
-        .product(first_product),
-        .accumulate(valid[LAST_STAGE] & ~second[LAST_STAGE] & gap4[LAST_STAGE]),
-        .pass_end(valid[LAST_STAGE] & ~second[LAST_STAGE] & last[LAST_STAGE]),
+        .start(begin_pass),
+        .ramp_bypass(pass_bypass),
+        .stream0(stream0),
+        .operand_second_pass(second_pass[6]),
+        .phasor0_next(phasor0_next),
+        .stream0_phasor(stream0_phasor),
+        .product(stream0_product),
+        .accumulate(valid[LAST_STAGE] & ~second_pass[LAST_STAGE] & gap4[LAST_STAGE]),
+        .pass_end(valid[LAST_STAGE] & ~second_pass[LAST_STAGE] & last[LAST_STAGE]),
         .angle_start(angle_start),
         .angle_x(angle_x),
         .angle_y(angle_y),
@@ -255,17 +281,13 @@ module est_backend #(parameter LANES = 2) (
     );
 
     // estimate output, stage 11
-    wire [2:0] output_row = row[LAST_STAGE];
-    wire       chain_pair = (LANES == 2) ? output_row[0] : output_row[1];
-
     est_output #(.LANES(LANES)) u_output (
         .clk(clk),
         .rst(rst),
         .scan_en(scan_en),
         .row_valid(emit[LAST_STAGE]),
-        .row_second(output_row[0]),
+        .row_second(row[LAST_STAGE][0]),
         .row_data(row_data),
-        .row_user({chain_pair, tone[LAST_STAGE]}),
         .row_last(last[LAST_STAGE]),
         .adv(adv),
         .done(done),

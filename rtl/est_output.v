@@ -5,7 +5,6 @@ module est_output #(parameter LANES = 2) (
     input  wire                 row_valid,
     input  wire                 row_second,
     input  wire [LANES*256-1:0] row_data,
-    input  wire [10:0]          row_user,
     input  wire                 row_last,
     output wire                 adv,
     output wire                 done,
@@ -16,82 +15,112 @@ module est_output #(parameter LANES = 2) (
     output wire                 m_est_tlast
 );
 
-    reg [1:0] count;
-    reg       write_entry;
-    reg       read_entry;
-    reg       done_pulse;
+    // complete beats held, the first at the head
+    reg [1:0]  count;
+    reg        holding;
+    reg        advance;
+    reg [10:0] beat;
+    reg        done_pulse;
 
-    assign adv = ~count[1];
+    // adv drives the whole read pipeline, so it has a flop of its own, apart from the local count
+    assign adv = advance;
 
-    // with one lane the first row of a pair goes to the lower half, the second completes the beat
-    wire fill = adv & row_valid;
+    // With one lane the first row of a pair is written to the lower half of the entry
+    // after the complete beats, and the second row completes it.
+    wire fill = ~count[1] & row_valid;
     wire fill_low = fill & ((LANES == 2) | ~row_second);
     wire fill_high = fill & ((LANES == 2) | row_second);
+    wire taken = m_est_tvalid & m_est_tready;
 
     wire [255:0] low_row = row_data[255:0];
     wire [255:0] high_row = row_data[LANES*256-1 -: 256];
+    wire [11:0]  row_tail = {row_last, beat[0], beat[10:1]};
 
-    wire [511:0] entry_data [0:1];
-    wire [11:0]  entry_tail [0:1];
+    // head and spare entries
+    wire head_low_clk;
+    wire head_high_clk;
+    wire spare_low_clk;
+    wire spare_high_clk;
 
-    genvar e;
-    generate
-        for (e = 0; e < 2; e = e + 1) begin : g_entry
-            wire low_clk;
-            wire high_clk;
-            reg [255:0] low_half;
-            reg [255:0] high_half;
-            reg [11:0]  tail;
+    clock_gate u_head_low_gate (
+        .clk(clk),
+        .enable((fill_low & (count == 2'd0)) | taken),
+        .test_enable(scan_en),
+        .gated_clk(head_low_clk)
+    );
 
-            clock_gate u_low_gate (
-                .clk(clk),
-                .enable(fill_low & (write_entry == e)),
-                .test_enable(scan_en),
-                .gated_clk(low_clk)
-            );
+    clock_gate u_head_high_gate (
+        .clk(clk),
+        .enable((fill_high & (count == 2'd0)) | taken),
+        .test_enable(scan_en),
+        .gated_clk(head_high_clk)
+    );
 
-            clock_gate u_high_gate (
-                .clk(clk),
-                .enable(fill_high & (write_entry == e)),
-                .test_enable(scan_en),
-                .gated_clk(high_clk)
-            );
+    clock_gate u_spare_low_gate (
+        .clk(clk),
+        .enable(fill_low & (count == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(spare_low_clk)
+    );
 
-            always @(posedge low_clk) begin
-                low_half <= low_row;
-            end
+    clock_gate u_spare_high_gate (
+        .clk(clk),
+        .enable(fill_high & (count == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(spare_high_clk)
+    );
 
-            always @(posedge high_clk) begin
-                high_half <= high_row;
-                tail <= {row_last, row_user};
-            end
+    reg [255:0] head_low;
+    reg [255:0] head_high;
+    reg [11:0]  head_tail;
+    reg [255:0] spare_low;
+    reg [255:0] spare_high;
+    reg [11:0]  spare_tail;
 
-            assign entry_data[e] = {high_half, low_half};
-            assign entry_tail[e] = tail;
-        end
-    endgenerate
+    // a taken beat moves the spare up, unless this edge writes the head directly
+    always @(posedge head_low_clk) begin
+        head_low <= fill_low ? low_row : spare_low;
+    end
 
-    // buffer occupancy
-    wire taken = m_est_tvalid & m_est_tready;
+    always @(posedge head_high_clk) begin
+        head_high <= fill_high ? high_row : spare_high;
+        head_tail <= fill_high ? row_tail : spare_tail;
+    end
+
+    always @(posedge spare_low_clk) begin
+        spare_low <= low_row;
+    end
+
+    always @(posedge spare_high_clk) begin
+        spare_high <= high_row;
+        spare_tail <= row_tail;
+    end
+
+    // occupancy and beat count
+    wire [1:0] next_count = count + {1'b0, fill_high} - {1'b0, taken};
 
     always @(posedge clk) begin
         if (rst) begin
             count <= 2'd0;
-            write_entry <= 1'b0;
-            read_entry <= 1'b0;
+            holding <= 1'b0;
+            advance <= 1'b1;
+            beat <= 11'd0;
             done_pulse <= 1'b0;
         end else begin
-            count <= count + {1'b0, fill_high} - {1'b0, taken};
-            write_entry <= write_entry ^ fill_high;
-            read_entry <= read_entry ^ taken;
+            count <= next_count;
+            holding <= (next_count != 2'd0);
+            advance <= (next_count != 2'd2);
+            if (fill_high) begin
+                beat <= row_last ? 11'd0 : beat + 11'd1;
+            end
             done_pulse <= taken & m_est_tlast;
         end
     end
 
-    assign m_est_tvalid = (count != 2'd0) & ~rst;
-    assign m_est_tdata = entry_data[read_entry];
-    assign m_est_tuser = entry_tail[read_entry][10:0];
-    assign m_est_tlast = entry_tail[read_entry][11];
+    assign m_est_tvalid = holding & ~rst;
+    assign m_est_tdata = {head_high, head_low};
+    assign m_est_tuser = head_tail[10:0];
+    assign m_est_tlast = head_tail[11];
     assign done = done_pulse;
 
 endmodule

@@ -14,7 +14,6 @@ module pass_sequencer #(parameter LANES = 2) (
     output wire        rd_en,
     output wire [8:0]  rd_word,
     output wire [2:0]  rd_row,
-    output wire [9:0]  tone,
     output wire        gap4,
     output wire        second_pass,
     output wire        last
@@ -22,6 +21,8 @@ module pass_sequencer #(parameter LANES = 2) (
 
     localparam TONE_ROWS = 4 / LANES;
     localparam WORD_ROWS = 8 / LANES;
+    localparam [1:0] TONE_LAST = TONE_ROWS - 1;
+    localparam [2:0] WORD_LAST = WORD_ROWS - 1;
 
     // The rows are generated this many cycles ahead of cycle -1, so that the phasors
     // of a tone have left the phasor generators before its first row reaches the rotators.
@@ -52,7 +53,7 @@ module pass_sequencer #(parameter LANES = 2) (
 
     wire running = (state == FIRST) | (state == SECOND);
     wire launch = ((state == IDLE) & start) | ((state == BETWEEN) & resume);
-    wire final_row = (word == last_word(bandwidth)) & (row == WORD_ROWS - 1);
+    wire final_row = (word == last_word(bandwidth)) & (row == WORD_LAST);
     wire move = adv & running;
 
     always @(posedge clk) begin
@@ -65,20 +66,21 @@ module pass_sequencer #(parameter LANES = 2) (
         end
     end
 
+    // between the passes the counters and the walker wait at the first row
     wire count_clk;
 
     clock_gate u_count_gate (
         .clk(clk),
-        .enable(launch | move),
+        .enable(~running | move),
         .test_enable(scan_en),
         .gated_clk(count_clk)
     );
 
     always @(posedge count_clk) begin
-        if (launch) begin
+        if (!running) begin
             word <= 9'd0;
             row <= 3'd0;
-        end else if (row == WORD_ROWS - 1) begin
+        end else if (row == WORD_LAST) begin
             word <= word + 9'd1;
             row <= 3'd0;
         end else begin
@@ -87,7 +89,7 @@ module pass_sequencer #(parameter LANES = 2) (
     end
 
     // tones of the grid
-    wire tone_end = (row % TONE_ROWS) == TONE_ROWS - 1;
+    wire tone_end = (row[1:0] & TONE_LAST) == TONE_LAST;
     wire [11:0] bin;
     wire [4:0] gap;
 
@@ -95,13 +97,13 @@ module pass_sequencer #(parameter LANES = 2) (
         .clk(clk),
         .scan_en(scan_en),
         .bandwidth(bandwidth),
-        .restart(launch),
+        .restart(~running),
         .step(move & tone_end & ~final_row),
         .bin(bin),
         .gap(gap)
     );
 
-    wire first_tone = (word == 9'd0) & (row < TONE_ROWS);
+    wire first_tone = (word == 9'd0) & (row <= {1'b0, TONE_LAST});
 
     assign lead_valid = running;
     assign lead_row = row;
@@ -158,7 +160,6 @@ module pass_sequencer #(parameter LANES = 2) (
     assign rd_en = delay_valid[LEAD-1];
     assign rd_word = delay_word[LEAD-1];
     assign rd_row = delay_row[LEAD-1];
-    assign tone = {rd_word, rd_row[2 - LANES / 2]};
     assign gap4 = delay_gap4[LEAD-1];
     assign second_pass = delay_second[LEAD-1];
     assign last = delay_last[LEAD-1];

@@ -5,8 +5,10 @@ module ramp_estimator #(parameter LANES = 2) (
     input  wire                  adv,
     input  wire                  start,
     input  wire                  ramp_bypass,
-    input  wire [LANES*32-1:0]   first_stream,
-    output wire [LANES*24-1:0]   reference,
+    input  wire [LANES*32-1:0]   stream0,
+    input  wire                  operand_second_pass,
+    input  wire [23:0]           phasor0_next,
+    output wire [LANES*24-1:0]   stream0_phasor,
     input  wire [LANES*32-1:0]   product,
     input  wire                  accumulate,
     input  wire                  pass_end,
@@ -26,8 +28,9 @@ module ramp_estimator #(parameter LANES = 2) (
     localparam SUM = 3'd1;
     localparam REQUEST = 3'd2;
     localparam ANGLE = 3'd3;
-    localparam SETTLE = 3'd4;
-    localparam RESUME = 3'd5;
+    localparam ROUND = 3'd4;
+    localparam SETTLE = 3'd5;
+    localparam RESUME = 3'd6;
 
     wire history_clk;
 
@@ -47,17 +50,28 @@ module ramp_estimator #(parameter LANES = 2) (
         .gated_clk(accumulator_clk)
     );
 
-    function [11:0] scale;
+    // rs(v, 4) on the real part and its negation on the imaginary part, before the clamp
+    function [12:0] round_down;
         input [15:0] value;
-        reg [16:0] rounded;
+        input        negate;
         begin
-            rounded = {value[15], value} + 17'd8;
-            if (!rounded[16] && rounded[15:4] == 12'd2048) begin
-                scale = 12'd2047;
-            end else if (rounded[16] && rounded[15:4] == 12'd2048) begin
-                scale = -12'sd2047;
+            if (negate) begin
+                round_down = ~{value[15], value[15:4]} + {12'd0, ~value[3]};
             end else begin
-                scale = rounded[15:4];
+                round_down = {value[15], value[15:4]} + {12'd0, value[3]};
+            end
+        end
+    endfunction
+
+    function [11:0] clamp;
+        input [12:0] value;
+        begin
+            if (value == 13'd2048) begin
+                clamp = 12'd2047;
+            end else if (value == 13'h1800) begin
+                clamp = 12'h801;
+            end else begin
+                clamp = value[11:0];
             end
         end
     endfunction
@@ -68,23 +82,43 @@ module ramp_estimator #(parameter LANES = 2) (
     genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
-            wire [15:0] stream_re = first_stream[32*l +: 16];
-            wire [15:0] stream_im = first_stream[32*l+16 +: 16];
+            wire [15:0] stream_re = stream0[32*l +: 16];
+            wire [15:0] stream_im = stream0[32*l+16 +: 16];
 
             // previous tone of the same chain, TONE_ROWS rows ahead in the pipeline
-            reg [23:0] scaled;
-            reg [23:0] history [1:TONE_ROWS-1];
-            integer h;
+            reg [25:0] scaled;
+            wire [23:0] clamped = {clamp(scaled[25:13]), clamp(scaled[12:0])};
+            wire [23:0] previous;
 
             always @(posedge history_clk) begin
-                scaled <= {scale(stream_im), scale(stream_re)};
-                history[1] <= {-scaled[23:12], scaled[11:0]};
-                for (h = 2; h < TONE_ROWS; h = h + 1) begin
-                    history[h] <= history[h-1];
-                end
+                scaled <= {round_down(stream_im, 1'b1), round_down(stream_re, 1'b0)};
             end
 
-            assign reference[24*l +: 24] = history[TONE_ROWS-1];
+            if (TONE_ROWS == 2) begin : g_short
+                assign previous = clamped;
+            end else begin : g_long
+                reg [23:0] history [1:TONE_ROWS-2];
+                integer h;
+
+                always @(posedge history_clk) begin
+                    history[1] <= clamped;
+                    for (h = 2; h < TONE_ROWS - 1; h = h + 1) begin
+                        history[h] <= history[h-1];
+                    end
+                end
+
+                assign previous = history[TONE_ROWS-2];
+            end
+
+            // Stream 0's multiplier takes its phasor from this register in both passes,
+            // so that no multiplexer lies in front of the multiplier.
+            reg [23:0] operand;
+
+            always @(posedge history_clk) begin
+                operand <= operand_second_pass ? phasor0_next : previous;
+            end
+
+            assign stream0_phasor[24*l +: 24] = operand;
 
             reg [31:0] accumulator_re;
             reg [31:0] accumulator_im;
@@ -122,7 +156,8 @@ module ramp_estimator #(parameter LANES = 2) (
                 IDLE: if (adv & pass_end) state <= SUM;
                 SUM: state <= REQUEST;
                 REQUEST: state <= ANGLE;
-                ANGLE: if (angle_done) state <= SETTLE;
+                ANGLE: if (angle_done) state <= ROUND;
+                ROUND: state <= SETTLE;
                 SETTLE: state <= RESUME;
                 default: state <= IDLE;
             endcase
@@ -146,34 +181,58 @@ module ramp_estimator #(parameter LANES = 2) (
     end
 
     // rho = rs(A, 2)
-    wire [16:0] angle_rounded = {angle_result[15], angle_result} + 17'd2;
-    wire take_angle = (state == ANGLE) & angle_done;
+    wire angle_clk;
+    reg [15:1] angle;
+
+    clock_gate u_angle_gate (
+        .clk(clk),
+        .enable((state == ANGLE) & angle_done),
+        .test_enable(scan_en),
+        .gated_clk(angle_clk)
+    );
+
+    always @(posedge angle_clk) begin
+        angle <= angle_result[15:1];
+    end
+
+    wire [14:0] rounded = {angle[15], angle[15:2]} + {14'd0, angle[1]};
     wire ramp_clk;
-    reg [15:0] measured;
-    reg [15:0] applied;
+    reg [14:0] measured;
+    reg [14:0] applied;
 
     clock_gate u_ramp_gate (
         .clk(clk),
-        .enable(take_angle | rst),
+        .enable((state == ROUND) | rst),
         .test_enable(scan_en),
         .gated_clk(ramp_clk)
     );
 
     always @(posedge ramp_clk) begin
         if (rst) begin
-            measured <= 16'd0;
-            applied <= 16'd0;
+            measured <= 15'd0;
         end else begin
-            measured <= {angle_rounded[16], angle_rounded[16:2]};
-            applied <= ramp_bypass ? 16'd0 : {angle_rounded[16], angle_rounded[16:2]};
+            measured <= rounded;
         end
+    end
+
+    wire applied_clk;
+
+    clock_gate u_applied_gate (
+        .clk(clk),
+        .enable(state == ROUND),
+        .test_enable(scan_en),
+        .gated_clk(applied_clk)
+    );
+
+    always @(posedge applied_clk) begin
+        applied <= ramp_bypass ? 15'd0 : rounded;
     end
 
     assign angle_start = (state == REQUEST);
     assign angle_x = vector_x;
     assign angle_y = vector_y;
-    assign ramp_value = measured;
-    assign ramp = applied;
+    assign ramp_value = {measured[14], measured};
+    assign ramp = {applied[14], applied};
     assign resume = (state == RESUME);
 
 endmodule
