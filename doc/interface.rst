@@ -192,15 +192,17 @@ Event                           Seen at the ports
                                 low until the reset has ended. The NDP in progress and any
                                 estimate beats not yet taken are dropped. Core accesses are
                                 answered SLVERR. Registers keep their values.
-``core_rst_n`` released         From the fifth ``core_clk`` edge on the core runs. The input is
+``core_rst_n`` released         The core runs from the fifth ``core_clk`` edge, so the first
+                                beat is taken on the sixth edge at the earliest. The input is
                                 idle, so beats are discarded up to the next start beat, and
                                 NDP_COUNT, ERROR_COUNT and RAMP read 0.
 ``reg_rst_n`` asserted          The AXI4-Lite ready and valid outputs and ``irq`` fall after
                                 the second ``reg_clk`` edge and stay low until the reset has
                                 ended. A transaction in progress is dropped with no response.
                                 The core finishes its NDP.
-``reg_rst_n`` released          From the fifth ``reg_clk`` edge on the slave takes transactions,
-                                with every register at its reset value.
+``reg_rst_n`` released          The slave runs from the fifth ``reg_clk`` edge and takes its
+                                first transaction on the sixth edge at the earliest, with every
+                                register at its reset value.
 ==============================  =============================================================
 
 A transfer that completes on an edge before the ready output falls is carried

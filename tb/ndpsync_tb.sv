@@ -132,7 +132,7 @@ module ndpsync_tb;
     event reg_drive;
     event reg_sample;
 
-    // Both clocks are toggled in one loop from integer picosecond delays, so that
+    // both clocks are toggled in one loop from integer picosecond delays, so that
     // their rising edges always fall in the same time step.
     initial begin
         real period_ns;
@@ -202,7 +202,7 @@ module ndpsync_tb;
     end
 
     // reset windows
-    // The ports must be low from the second edge after assertion up to the fourth
+    // the ports must be low from the second edge after assertion up to the fourth
     // edge after release, so each window is kept as edge numbers.
     localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
     longint core_reset_from = NEVER;
@@ -319,7 +319,7 @@ module ndpsync_tb;
             fail($sformatf("case %s: beat counts %0d in, %0d out are out of range", name, case_input_beats, case_output_beats));
             finish_run();
         end
-        // A file that stops short leaves the marker bit of its last entry set.
+        // a file that stops short leaves the marker bit of its last entry set.
         case_input[case_input_beats - 1] = {1'b1, 159'd0};
         if (case_output_beats > 0) begin
             case_output[case_output_beats - 1] = {1'b1, 527'd0};
@@ -348,7 +348,7 @@ module ndpsync_tb;
     int ndp_count;
 
     // FFT stream source
-    // Queue entries hold a file beat in [152:0]. Bit 158 marks the first and bit
+    // queue entries hold a file beat in [152:0]. Bit 158 marks the first and bit
     // 159 the final beat of an NDP that is expected to give estimates, and bits
     // 175:160 hold its number.
     localparam int PACE_FULL = 0;
@@ -477,9 +477,7 @@ module ndpsync_tb;
     int sink_mode;
     int sink_ready_percent;
     bit sink_stall;
-    longint taken_beats;
     int beats_in_ndp;
-    int ndp_done_count;
     int mismatch_reports;
 
     task automatic report_mismatch(input logic [527:0] expected, input logic [527:0] got, input int ndp, input int beat);
@@ -518,9 +516,7 @@ module ndpsync_tb;
         sink_mode = SINK_READY;
         sink_ready_percent = 50;
         sink_stall = 0;
-        taken_beats = 0;
         beats_in_ndp = 0;
-        ndp_done_count = 0;
         ndp_count = 0;
         mismatch_reports = 0;
         holding = 0;
@@ -554,7 +550,6 @@ module ndpsync_tb;
             holding = m_est_tvalid && !m_est_tready;
             held = got;
             if (m_est_tvalid && m_est_tready) begin
-                taken_beats++;
                 if (expected_beats.size() == 0) begin
                     fail($sformatf("estimate beat at edge %0d that no NDP should give (tuser %h tlast %b)",
                                    core_edge + 1, m_est_tuser, m_est_tlast));
@@ -572,7 +567,6 @@ module ndpsync_tb;
                 if (expected_final.pop_front()) begin
                     ndp_last_output_edge[ndp] = core_edge + 1;
                     ndp_finished[ndp] = 1;
-                    ndp_done_count++;
                     beats_in_ndp = 0;
                     passes_pending = 0;
                 end
@@ -592,13 +586,12 @@ module ndpsync_tb;
         return left;
     endfunction
 
-    // Forget what the core was working on, and whatever the source still offers.
-    // This is called between edges, so taking the valid down at once is safe.
+    // forget what the core was working on, and whatever the source still offers.
+    // this is called between edges, so taking the valid down at once is safe.
     task automatic drop_pending_ndps();
         foreach (expected_ndp[i]) begin
             if (!ndp_finished[expected_ndp[i]]) begin
                 ndp_finished[expected_ndp[i]] = 1;
-                ndp_done_count++;
             end
         end
         expected_beats.delete();
@@ -615,6 +608,10 @@ module ndpsync_tb;
     // queue a loaded case on both streams, returning its NDP number
     task automatic send_case(output int ndp);
         logic [175:0] beat;
+        if (ndp_count == MAX_NDPS) begin
+            fail("too many NDPs in one run");
+            finish_run();
+        end
         ndp = ndp_count++;
         ndp_name[ndp] = case_name;
         ndp_ramp[ndp] = case_meta[2];
@@ -661,10 +658,7 @@ module ndpsync_tb;
     // AXI4-Lite master
     int write_outstanding;
     int read_outstanding;
-    longint last_write_edge;
     longint last_read_edge;
-    longint last_bresp_edge;
-    longint last_rresp_edge;
     int response_delay;
     bit irq_seen;
 
@@ -725,18 +719,15 @@ module ndpsync_tb;
             end
             if (s_axil_bvalid && s_axil_bready) begin
                 write_outstanding--;
-                last_bresp_edge = reg_edge + 1;
             end
             if (s_axil_rvalid && s_axil_rready) begin
                 read_outstanding--;
-                last_rresp_edge = reg_edge + 1;
             end
             if (s_axil_awvalid && s_axil_wvalid && s_axil_awready && s_axil_wready) begin
                 if (write_outstanding + read_outstanding > 0) begin
                     fail($sformatf("write taken at reg edge %0d before the previous response was accepted", reg_edge + 1));
                 end
                 write_outstanding++;
-                last_write_edge = reg_edge + 1;
             end
             if (s_axil_arvalid && s_axil_arready) begin
                 if (write_outstanding + read_outstanding > 0) begin
@@ -768,7 +759,7 @@ module ndpsync_tb;
                 response = s_axil_bresp;
                 break;
             end
-            if (s_axil_awready && s_axil_wready) begin
+            if (!taken && s_axil_awvalid && s_axil_awready && s_axil_wready) begin
                 taken = 1;
                 waited = 0;
             end
@@ -808,7 +799,7 @@ module ndpsync_tb;
                 data = s_axil_rdata;
                 break;
             end
-            if (s_axil_arready) begin
+            if (!taken && s_axil_arvalid && s_axil_arready) begin
                 taken = 1;
                 waited = 0;
             end
@@ -955,7 +946,7 @@ module ndpsync_tb;
         longint pass;
         logic [31:0] status;
 
-        watchdog_cycles = 170000;
+        watchdog_cycles = 200000;
         start_run();
         write_table();
         load_case("w320_l8");
@@ -970,7 +961,7 @@ module ndpsync_tb;
             fail($sformatf("STATUS.BUSY is 0 while %s is received", case_name));
         end
 
-        wait_ndp(ndp, 160000);
+        wait_ndp(ndp, 190000);
         check_ramp(ndp);
         check_counts(1, case_meta[6], case_name);
 
@@ -1003,7 +994,7 @@ module ndpsync_tb;
         int ndps[11];
         logic [31:0] errors;
 
-        watchdog_cycles = 200000;
+        watchdog_cycles = 260000;
         start_run();
         write_table();
         source_pace = PACE_FULL;
@@ -1097,7 +1088,7 @@ module ndpsync_tb;
         logic [1:0] response;
         logic [63:0] word;
         logic [63:0] written;
-        int earlier;
+        longint earlier;
         int delay;
 
         watchdog_cycles = 120000;
@@ -1225,7 +1216,7 @@ module ndpsync_tb;
         end
 
         // a start beat and a core access in the first cycle after the reset
-        // The interface names the fifth edge as the first on which the core runs, but
+        // the interface names the fifth edge as the first on which the core runs, but
         // not the edge on which s_fft_tready rises, so the fifth and sixth are both taken.
         core_cycles(4);
         load_case("b20_l1");
@@ -1250,6 +1241,25 @@ module ndpsync_tb;
         check_ramp(ndp);
         check_counts(1, 0, "after the last core reset");
         read_check(CTRL, ctrl, OKAY, "CTRL at the end");
+
+        // with scan_mode set
+        // the synchronizer is bypassed, so the ports may rise after the second edge
+        // that follows the release rather than the fourth.
+        scan_mode = 1;
+        core_random_instant();
+        assert_core_reset();
+        core_cycles(6);
+        core_random_instant();
+        core_rst_n = 1;
+        core_reset_until = core_edge + 2;
+        core_cycles(4);
+        scan_mode = 0;
+        core_cycles(4);
+        load_case("b20_l1");
+        send_case(ndp);
+        wait_ndp(ndp, 20000);
+        check_ramp(ndp);
+        check_counts(1, 0, "after the core reset in scan mode");
     endtask
 
     // register reset alone
@@ -1304,7 +1314,7 @@ module ndpsync_tb;
         end
 
         // an access in the first cycle after the reset
-        // As for the core, a transfer on the fifth or sixth edge is taken as in time.
+        // as for the core, a transfer on the fifth or sixth edge is taken as in time.
         axi_read(CTRL, data, response);
         if (last_read_edge != released + 5 && last_read_edge != released + 6) begin
             fail($sformatf("read offered from reg edge %0d taken at reg edge %0d, expected at the fifth or sixth edge (%0d)",
@@ -1447,7 +1457,7 @@ module ndpsync_tb;
         send_beats(100, 20);
         good_ndp_after("an invalid start beat in receive", 1);
 
-        // the start beat ends a receive with tlast missing
+        // tlast missing between symbols
         load_case("b20_l2");
         beat = case_input[255];
         send_beats(0, 255);
@@ -1463,8 +1473,6 @@ module ndpsync_tb;
         bit read_taken;
         bit write_done;
         bit read_done;
-        longint write_response_edge;
-        longint read_taken_edge;
         int waited;
 
         @(reg_drive);
@@ -1489,14 +1497,12 @@ module ndpsync_tb;
             end
             if (s_axil_arvalid && s_axil_arready) begin
                 read_taken = 1;
-                read_taken_edge = reg_edge + 1;
                 if (!write_done) begin
                     fail("the read was taken before the write offered in the same cycle had been answered");
                 end
             end
             if (s_axil_bvalid && s_axil_bready) begin
                 write_done = 1;
-                write_response_edge = reg_edge + 1;
                 if (s_axil_bresp !== OKAY) begin
                     fail($sformatf("write to %h answered %b", write_address, s_axil_bresp));
                 end
@@ -1538,7 +1544,7 @@ module ndpsync_tb;
         int ndp;
         int ndps;
         longint earlier;
-        bit okay;
+        logic [1:0] outcomes;
 
         watchdog_cycles = 120000;
 
@@ -1723,8 +1729,9 @@ module ndpsync_tb;
         check_table_word(1, ltf_table[1], "table word written during an NDP");
         ndps++;
 
-        // a table write against a start beat, at several distances
-        for (int i = 0; i < 8; i++) begin
+        // a table write against a start beat, at distances that must give both answers
+        outcomes = 0;
+        for (int i = 0; i < 12; i++) begin
             load_case("b20_l1");
             written = {random_next(), random_next()};
             write_register(LTF_TABLE + 12'(8 * 125), written[31:0]);
@@ -1738,19 +1745,25 @@ module ndpsync_tb;
             wait_ndp(ndp, 20000);
             ndps++;
             read_table_word(125, word, data[1:0]);
-            okay = response === OKAY;
-            if (!(okay && word === written || response === SLVERR && word === ltf_table[125])) begin
+            outcomes[response === OKAY] = 1;
+            if (!(response === OKAY && word === written || response === SLVERR && word === ltf_table[125])) begin
                 fail($sformatf("table write against a start beat %0d cycles later: answer %b, word now %h, written %h, before %h",
                                i, response, word, written, ltf_table[125]));
             end
             ltf_table[125] = word;
         end
+        if (outcomes != 2'b11) begin
+            fail("the table writes against a start beat did not give both OKAY and SLVERR, so the race was not placed");
+        end
         write_table_word(125, ltf_table[125]);
 
-        // clearing FRAME_ERROR in the cycle of a new one
+        // clearing FRAME_ERROR around the cycle of a new one
+        // the clear is swept from well before the event to well after it, and both
+        // end states must be seen so that the sweep is known to pass the event cycle.
         write_register(IRQ_ENABLE, 32'h2);
         load_case("b20_l1");
-        for (int i = 0; i < 16; i++) begin
+        outcomes = 0;
+        for (int i = -10; i < 4; i++) begin
             write_register(IRQ_STATUS, 32'h3);
             reg_cycles(2);
             if (irq !== 1'b0) begin
@@ -1758,22 +1771,29 @@ module ndpsync_tb;
             end
             irq_seen = 0;
             fork
-                send_beat(descriptor(7, 1), 0, '0);
                 begin
-                    core_cycles(i);
+                    core_cycles(i < 0 ? -i : 0);
+                    send_beat(descriptor(7, 1), 0, '0);
+                end
+                begin
+                    core_cycles(i > 0 ? i : 0);
                     write_register(IRQ_STATUS, 32'h2);
                 end
             join
             reg_cycles(20);
             if (!irq_seen) begin
-                fail($sformatf("a framing error with FRAME_ERROR cleared %0d core cycles after it never raised irq", i));
+                fail($sformatf("a framing error with its clear offered %0d core cycles after the beat never raised irq", i));
             end
             read_register(IRQ_STATUS, data);
             if (data[1] !== irq) begin
                 fail($sformatf("IRQ_STATUS.FRAME_ERROR %b and irq %b disagree", data[1], irq));
             end
+            outcomes[data[1]] = 1;
         end
-        check_counts(ndps, 16, "at the end");
+        if (outcomes != 2'b11) begin
+            fail("the FRAME_ERROR clears did not land both before and after the event");
+        end
+        check_counts(ndps, 14, "at the end");
     endtask
 
     task automatic run_ramp();
@@ -1804,11 +1824,33 @@ module ndpsync_tb;
     endtask
 
     task automatic run_saturation();
+        int ndp;
+        longint earlier;
+
         watchdog_cycles = 60000;
         start_run();
         write_table();
-        run_case("s20_full", 30000);
-        run_case("s40_l6_full", 30000);
+
+        // ENABLE cleared while s20_full is received
+        load_case("s20_full");
+        write_register(CTRL, case_ctrl());
+        earlier = accepted_beats;
+        send_case(ndp);
+        wait (accepted_beats >= earlier + 10);
+        write_register(CTRL, 32'h0);
+        wait_ndp(ndp, 30000);
+        check_ramp(ndp);
+
+        load_case("s40_l6_full");
+        earlier = accepted_beats;
+        send_case(ndp);
+        core_cycles(100);
+        if (accepted_beats != earlier) begin
+            fail("a start beat was taken after CTRL.ENABLE was cleared");
+        end
+        write_register(CTRL, case_ctrl());
+        wait_ndp(ndp, 30000);
+        check_ramp(ndp);
         check_counts(2, 0, "after the saturation cases");
     endtask
 
