@@ -1,0 +1,39 @@
+source flow/setup.tcl
+source flow/scan.tcl
+load_stage 4_scan
+
+# repairs keep the threshold mix of synthesis, which holds the SLVT share
+set_opt_config -keep_sizing_vt 1
+
+# ports and first placement
+# scan_en is held out of the placer's repair, which would buffer it fifteen levels deep, and gets a tree below.
+buffer_ports -inputs -outputs
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density $place_density
+
+# scan chains by location
+foreach line [stitch_scan_chains] { puts "scan: $line" }
+unset_dont_touch [get_nets scan_en]
+build_scan_enable_tree
+global_connect
+detailed_placement
+check_placement
+
+# timing repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+
+# checks and reports
+check_placement
+check_macros
+check_supplies
+estimate_parasitics -placement
+check_constrained
+report_timing_classes $build_dir/reports/5_place_timing.rpt
+report_supply_drop $build_dir/reports/5_place_drop.rpt
+report_design_area
+save_stage 5_place
+write_verilog $build_dir/5_place.v

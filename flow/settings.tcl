@@ -1,0 +1,58 @@
+set design ndpsync
+set build_dir build/flow
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# kit views, slow corner
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_256x256 fakeram7_128x64}
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set func_sdc constraints/func.sdc
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+    DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# floorplan
+set site asap7sc7p5t
+set core_utilization 0.55
+set core_aspect 1.4
+set core_margin 2.16
+set pair_channel 14.0
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_order flow/pin_order.txt
+set north_pin_layer M5
+set west_pin_layer M4
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set supply_voltage 0.63
+set macro_power {fakeram7_256x256 2.0e-3 fakeram7_128x64 0.6e-3}
+set drop_limit 0.02
+set strap_width 1.6
+set strap_pitch 5.4
+set row_strap_width 0.288
+set row_strap_pitch 10.26
+set row_strap_offset 0.27
+set macro_strap_width 0.48
+set macro_strap_pitch 9.984
+set macro_strap_offset 1.2
+
+# scan
+set scan_chains 16
+set reg_chain 15
+set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.62
