@@ -478,3 +478,57 @@ Pilot table                 fakeram7_128x64     1      written in symbol 0, read
 Each macro stands behind a wrapper (``sram_256x256``, ``sram_128x64``). All are
 single-port and clocked by ``core_clk``. The kit ships no model for the
 128x64 macro, so the project supplies one.
+
+Sizing
+------
+
+LANES is 2. The first synthesis at LANES = 2 gave 90,816 cells and 98,089
+placed standard cells besides the taps; a back-end synthesis at LANES = 1
+gave 35,161 cells against 67,950 at LANES = 2, so the block would come to
+about 58,000 cells. Both meet the throughput and drain bounds (the pass
+takes 4,000 cycles at LANES = 1 against the bound of 4,096), and LANES = 2
+comes nearer the planned 83,000 cells. The cell count of each unit is kept
+in the run records.
+
+Floorplan
+---------
+
+The die is a rectangle at 1.4:1 whose core is sized for 55% utilization with
+the macros counted. With 12,249 um2 of standard cells at the first
+synthesis and 45,410 um2 of macros (16 x 33.25 x 84 um and 2 x 16.72 x
+21.6 um), the core is (12,249 + 45,410) / 0.55 = 104,835 um2, which gives
+383.13 x 273.51 um, with a margin of 2.16 um to the die edge.
+
+The symbol banks stand in two rows of four pairs along the south edge. In
+each pair the A macro is mirrored (MY), so that the pin edges of both macros
+face one channel of 14 um. A pair is 33.25 + 14 + 33.25 = 80.5 um wide, and
+the pairs are placed at a pitch of 100.87 um, which spreads the four across
+the core and leaves 20.4 um between neighbouring pairs for the wires and
+repeaters of the upper logic. Pairs 0 to 3 form the lower row and 4 to 7
+the upper one, 168 um in all, so the logic strip above the banks is 105.5 um
+high. Each pair channel is a placement region that holds the pair's bank
+address register, macro control, pair multiplexer, lane select and capture
+register, so read data travels from a macro pin about half the channel's
+width to its first register, against the limit of 160 um. The macros block
+M1 to M4, and the transport from the lower row crosses the upper one on M5
+to M7.
+
+Both 128x64 tables sit at the north edge of the strip in its west half,
+under the FFT stream pins, with the input correlator and phase tracker
+around them. The unmapping lanes and rotators fill the east half under the
+estimate stream pins.
+
+The north edge carries the FFT stream group west of the estimate stream
+group, on M5, in the order of the pin-order file, which is the baseband
+partition's order. The west edge carries the clocks, resets, AXI4-Lite,
+``irq`` and scan ports on M4, above the bank rows.
+
+Power grid
+----------
+
+Signals and clocks route on M1 to M7. The supply mesh is on M8 and M9 and is
+fed at the block's M9 pins, which are the M9 straps (1.6 um wide at a pitch
+of 5.4 um). The standard-cell rails are joined to M9 by via stacks, and the
+macros' M4 supply stripes are joined to M8 and M9 over the macros. The
+static drop must stay within 2% of the supply on each rail at the workload's
+power, with 2.0 mW for each 256x256 macro and 0.6 mW for each 128x64 macro.
