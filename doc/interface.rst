@@ -2,7 +2,7 @@ ndpsync interface
 =================
 
 This document gives everything that is seen at the block's ports and
-registers. Function and number formats are in :doc:`specification`.
+registers. Function and number formats are in the specification.
 
 Ports
 -----

@@ -10,8 +10,7 @@ hardened as one flat ASAP7 macro clocked at 1.41 GHz (709 ps at SS, 0.63 V,
 
 This document is the plan of record: function, number formats, pipeline,
 clocks, resets, floorplan and power. The ports and registers are given in
-the interface document (:doc:`interface`), and the review findings in
-:doc:`design_review`.
+the interface document, and the review findings in the design review.
 
 Data flow
 ---------
