@@ -68,7 +68,9 @@
       "+test=framing",
       "+test=registers",
       "+test=ramp",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=backpressure +seed=2",
+      "+test=core_reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -102,7 +102,7 @@ Offset    Name          Access  Reset   Fields
                                         [1] BUSY: an NDP is in progress.
 0x008     IRQ_STATUS    RW1C    0       [0] DONE: an NDP's last estimate beat was
                                         taken. [1] FRAME_ERROR: a framing error was
-                                        counted.
+                                        found, also once ERROR_COUNT is saturated.
 0x00C     IRQ_ENABLE    RW      0       [1:0] enables for IRQ_STATUS.
 0x100     NDP_COUNT     RO      0       [15:0] NDPs completed since the core reset,
                                         wrapping.

@@ -93,7 +93,7 @@ def pack_beats(code, ltf_count, cfo_step, symbols, rng=None):
     return beats
 
 
-def realistic_ndp(code, ltf_count, table, seed, delay_ns, cfo_step, noisy=True, taps=None):
+def realistic_ndp(code, ltf_count, table, seed, delay_ns, cfo_step, noisy=True, taps=None, pilot_gain=None):
     rng = random.Random(seed)
     plan = model.PLANS[code]
     size = plan.size
@@ -125,6 +125,8 @@ def realistic_ndp(code, ltf_count, table, seed, delay_ns, cfo_step, noisy=True, 
                 value *= sign * phase
                 if noisy:
                     value += complex(rng.gauss(0, noise), rng.gauss(0, noise))
+                if pilot_gain is not None and k in plan.pilot_of_bin:
+                    value *= pilot_gain
                 samples.append(quantize(value))
             symbol.append(samples)
         symbols.append(symbol)
@@ -194,13 +196,14 @@ def case_list(table):
     """name, RAMP_BYPASS, code, LTF count, maker of the beats"""
     cases = []
 
-    def realistic(name, code, ltf_count, seed, delay_ns=None, bypass=0):
+    def realistic(name, code, ltf_count, seed, delay_ns=None, bypass=0, pilot_gain=None):
         rng = random.Random(seed)
         if delay_ns is None:
             delay_ns = rng.uniform(-40.0, 40.0)
         cfo_step = rng.randint(-6000, 6000)
         cases.append((name, bypass, code, ltf_count,
-                       lambda: realistic_ndp(code, ltf_count, table, seed + 1, delay_ns, cfo_step)[0]))
+                       lambda: realistic_ndp(code, ltf_count, table, seed + 1, delay_ns, cfo_step,
+                                             pilot_gain=pilot_gain)[0]))
 
     realistic("w320_l8", 4, 8, 3201)
     for name, code, ltf_count, seed in (
@@ -212,6 +215,9 @@ def case_list(table):
     realistic("r20_pos", 0, 4, 7001, 100.0)
     realistic("r20_pos_bypass", 0, 4, 7001, 100.0, bypass=1)
     realistic("r320_neg", 4, 1, 7003, -100.0)
+
+    # pilots of a few LSB, where every bit of the pilot correlation reaches the angles
+    realistic("p20_l8_small", 0, 8, 2089, pilot_gain=1 / 2048)
 
     # every later symbol predicted at an odd multiple of 45 degrees
     thetas = [0, 4096, 6144, 7168, 7680, 7936, 8064, 8128]

@@ -345,6 +345,7 @@ module ndpsync_tb;
     bit ndp_finished [MAX_NDPS];
     longint ndp_first_output_edge [MAX_NDPS];
     longint ndp_last_output_edge [MAX_NDPS];
+    int ndp_stall_cycles [MAX_NDPS];
     int ndp_count;
 
     // FFT stream source
@@ -549,6 +550,9 @@ module ndpsync_tb;
             end
             holding = m_est_tvalid && !m_est_tready;
             held = got;
+            if (holding && expected_ndp.size() > 0) begin
+                ndp_stall_cycles[expected_ndp[0]]++;
+            end
             if (m_est_tvalid && m_est_tready) begin
                 if (expected_beats.size() == 0) begin
                     fail($sformatf("estimate beat at edge %0d that no NDP should give (tuser %h tlast %b)",
@@ -617,6 +621,7 @@ module ndpsync_tb;
         ndp_ramp[ndp] = case_meta[2];
         ndp_ctrl[ndp] = case_ctrl();
         ndp_finished[ndp] = 0;
+        ndp_stall_cycles[ndp] = 0;
         for (int i = 0; i < case_output_beats; i++) begin
             expected_beats.push_back(case_output[i]);
             expected_ndp.push_back(ndp);
@@ -1039,8 +1044,10 @@ module ndpsync_tb;
         int second;
         int third;
         int fourth;
+        int fifth;
+        int sixth;
 
-        watchdog_cycles = 120000;
+        watchdog_cycles = 200000;
         start_run();
         write_table();
         source_pace = PACE_RANDOM;
@@ -1071,12 +1078,32 @@ module ndpsync_tb;
         response_delay = 3;
         load_case("b80_l4");
         send_case(fourth);
+        write_register(IRQ_ENABLE, 32'h1);
         wait_ndp(third, 30000);
         check_ramp(third);
         wait_ndp(fourth, 40000);
         check_ramp(fourth);
-        check_counts(4, 0, "after the backpressure NDPs");
+        read_check(IRQ_ENABLE, 32'h1, OKAY, "IRQ_ENABLE written with a slow response");
         response_delay = 0;
+
+        // six and eight symbols under random stalls
+        // pairs 5 to 7 are read only by these NDPs, and their capture registers must hold through
+        // the stalls of pass 2.
+        sink_mode = SINK_RANDOM;
+        sink_ready_percent = 35;
+        load_case("b40_l6");
+        send_case(fifth);
+        load_case("b20_l8");
+        send_case(sixth);
+        wait_ndp(fifth, 40000);
+        check_ramp(fifth);
+        wait_ndp(sixth, 30000);
+        check_ramp(sixth);
+        if (ndp_stall_cycles[fifth] < 100 || ndp_stall_cycles[sixth] < 100) begin
+            fail($sformatf("%s and %s held an estimate beat for only %0d and %0d cycles", ndp_name[fifth], ndp_name[sixth],
+                           ndp_stall_cycles[fifth], ndp_stall_cycles[sixth]));
+        end
+        check_counts(6, 0, "after the backpressure NDPs");
     endtask
 
     // core reset alone
@@ -1283,6 +1310,13 @@ module ndpsync_tb;
             fail("irq low with IRQ_STATUS.DONE and its enable set");
         end
 
+        // every register away from its reset value
+        send_beat(descriptor(7, 1), 0, '0);
+        wait_source_idle(100);
+        core_cycles(10);
+        read_check(IRQ_STATUS, 32'h3, OKAY, "IRQ_STATUS after an NDP and a framing error");
+        write_register(LTF_TABLE + 12'(8 * 125), 32'hC35A_A53C);
+
         // in mid-NDP, with a read in flight
         load_case("r20_pos_bypass");
         if (case_meta[3][0] !== 1'b1) begin
@@ -1314,15 +1348,18 @@ module ndpsync_tb;
         end
 
         // an access in the first cycle after the reset
-        // as for the core, a transfer on the fifth or sixth edge is taken as in time.
-        axi_read(CTRL, data, response);
+        // as for the core, a transfer on the fifth or sixth edge is taken as in time. CORE_RESET must
+        // still read 1 then, because the core reset state has not yet passed its synchronizer.
+        axi_read(STATUS, data, response);
         if (last_read_edge != released + 5 && last_read_edge != released + 6) begin
             fail($sformatf("read offered from reg edge %0d taken at reg edge %0d, expected at the fifth or sixth edge (%0d)",
                            released + 4, last_read_edge, released + 5));
         end
-        if (response !== OKAY || data !== 0) begin
-            fail($sformatf("CTRL after the register reset: answer %b data %h, expected OKAY and 0", response, data));
+        if (response !== OKAY || data[0] !== 1'b1) begin
+            fail($sformatf("STATUS just after the register reset: answer %b data %h, expected OKAY and CORE_RESET set",
+                           response, data));
         end
+        read_check(CTRL, 0, OKAY, "CTRL after the register reset");
         wait_core_reset_bit(0);
         read_register(STATUS, status);
         if (!ndp_finished[ndp] && status !== 32'h2) begin
@@ -1330,7 +1367,7 @@ module ndpsync_tb;
         end
         read_check(IRQ_STATUS, 0, OKAY, "IRQ_STATUS after the register reset");
         read_check(IRQ_ENABLE, 0, OKAY, "IRQ_ENABLE after the register reset");
-        read_check(NDP_COUNT, 1, OKAY, "NDP_COUNT kept by the register reset");
+        check_counts(1, 1, "counters kept by the register reset");
 
         // the NDP ends with the bypass it latched
         wait_ndp(ndp, 20000);
@@ -1358,7 +1395,7 @@ module ndpsync_tb;
         write_register(LTF_TABLE + 12'(8 * 125 + 4), 32'hA5C3_0F96);
         check_table_word(125, 64'hA5C3_0F96_0000_0000, "table word written with a cleared staging register");
         write_table_word(125, ltf_table[125]);
-        check_counts(3, 0, "after the register reset");
+        check_counts(3, 1, "after the register reset");
     endtask
 
     // framing errors
@@ -1400,7 +1437,7 @@ module ndpsync_tb;
         int bad_counts[6] = '{0, 3, 5, 7, 9, 15};
         logic [159:0] beat;
 
-        watchdog_cycles = 90000;
+        watchdog_cycles = 380000;
         start_run();
         write_table();
         write_register(IRQ_ENABLE, 32'h2);
@@ -1464,6 +1501,30 @@ module ndpsync_tb;
         send_beat(beat[151:128], 0, beat[127:0]);
         good_ndp_after("a missing tlast between symbols", 1);
         check_counts(9, frame_errors, "after the framing errors");
+
+        // ERROR_COUNT saturates
+        // one-beat NDPs with bad descriptors give an error every fourth cycle, the quickest way to 0xFFFF.
+        load_case("b20_l1");
+        for (int i = int'(frame_errors); i < 32'hFFFE; i++) begin
+            case (i % 3)
+                0: send_beat(descriptor(7, 2), 0, '0);
+                1: send_beat(descriptor(2, 3), 0, '0);
+                default: send_beat(descriptor(0, 1), 1, '0);
+            endcase
+        end
+        wait_source_idle(280000);
+        core_cycles(10);
+        read_check(ERROR_COUNT, 32'hFFFE, OKAY, "ERROR_COUNT one below saturation");
+        for (int i = 0; i < 3; i++) begin
+            send_beat(descriptor(5 + i, 1), 0, '0);
+        end
+        wait_source_idle(100);
+        core_cycles(10);
+        read_check(ERROR_COUNT, 32'hFFFF, OKAY, "ERROR_COUNT after three more errors");
+        write_register(IRQ_STATUS, 32'h2);
+        frame_errors = 32'hFFFF;
+        good_ndp_after("a saturated ERROR_COUNT", 0);
+        check_counts(10, 32'hFFFF, "with ERROR_COUNT saturated");
     endtask
 
     // registers
@@ -1510,6 +1571,9 @@ module ndpsync_tb;
             if (s_axil_rvalid && s_axil_rready) begin
                 read_done = 1;
                 read_data = s_axil_rdata;
+                if (s_axil_rresp !== OKAY) begin
+                    fail($sformatf("read of %h answered %b", read_address, s_axil_rresp));
+                end
             end
             if (++waited > AXI_TIMEOUT) begin
                 fail("a write and a read offered together were not both answered");
@@ -1531,6 +1595,53 @@ module ndpsync_tb;
         s_axil_arvalid = 0;
         s_axil_bready = 0;
         s_axil_rready = 0;
+    endtask
+
+    // s_fft_tready is sampled at every core edge from the access's handshake to its response
+    task automatic table_access_closes_input(input bit write, input int index);
+        logic [11:0] address;
+        logic [31:0] data;
+        logic [1:0] response;
+        string access;
+        int closed;
+
+        address = LTF_TABLE + 12'(8 * index + 4);
+        if (write) begin
+            access = $sformatf("table write of %h", address);
+        end else begin
+            access = $sformatf("table read of %h", address);
+        end
+        closed = 0;
+        fork
+            if (write) begin
+                axi_write(address, ltf_table[index][63:32], 4'hF, response);
+            end else begin
+                axi_read(address, data, response);
+            end
+            begin
+                @(reg_sample);
+                while (!(s_axil_awvalid && s_axil_awready || s_axil_arvalid && s_axil_arready)) begin
+                    @(reg_sample);
+                end
+                while (!(s_axil_bvalid || s_axil_rvalid)) begin
+                    @(core_sample);
+                    closed += int'(s_fft_tready !== 1'b1);
+                end
+            end
+        join
+        if (response !== OKAY) begin
+            fail($sformatf("%s in idle answered %b", access, response));
+        end
+        if (!write && data !== ltf_table[index][63:32]) begin
+            fail($sformatf("%s in idle gave %h, expected %h", access, data, ltf_table[index][63:32]));
+        end
+        if (closed == 0) begin
+            fail($sformatf("s_fft_tready stayed high in idle while a %s waited", access));
+        end
+        core_cycles(2);
+        if (s_fft_tready !== 1'b1) begin
+            fail($sformatf("s_fft_tready still low after the %s", access));
+        end
     endtask
 
     task automatic run_registers();
@@ -1664,6 +1775,26 @@ module ndpsync_tb;
         if (data !== 32'h0) begin
             fail($sformatf("read offered with a write of IRQ_ENABLE gave %h, expected 0", data));
         end
+        write_register(LTF_TABLE + 12'(8 * 126), 32'h6B2D_91E4);
+        write_and_read(LTF_TABLE + 12'(8 * 126 + 4), 32'h1F0E_D7C8, LTF_TABLE + 12'(8 * 126 + 4), data);
+        if (data !== 32'h1F0E_D7C8) begin
+            fail($sformatf("read offered with a write of LTF table word 126 gave %h, expected the written 1f0ed7c8", data));
+        end
+        check_table_word(126, 64'h1F0E_D7C8_6B2D_91E4, "table word written with a read offered in the same cycle");
+        write_and_read(NDP_COUNT, 32'h0000_ABCD, NDP_COUNT, data);
+        if (data !== 32'h0) begin
+            fail($sformatf("read offered with a write of NDP_COUNT gave %h, expected 0", data));
+        end
+        write_table_word(126, ltf_table[126]);
+
+        // table accesses close the idle input
+        core_cycles(10);
+        if (s_fft_tready !== 1'b1) begin
+            fail("s_fft_tready low in idle with CTRL.ENABLE set and no table access");
+        end
+        table_access_closes_input(1, 126);
+        table_access_closes_input(0, 126);
+        table_access_closes_input(0, 3);
 
         // ENABLE low keeps the input closed
         write_register(CTRL, 32'h0);
@@ -1827,7 +1958,7 @@ module ndpsync_tb;
         int ndp;
         longint earlier;
 
-        watchdog_cycles = 60000;
+        watchdog_cycles = 80000;
         start_run();
         write_table();
 
@@ -1851,7 +1982,10 @@ module ndpsync_tb;
         write_register(CTRL, case_ctrl());
         wait_ndp(ndp, 30000);
         check_ramp(ndp);
-        check_counts(2, 0, "after the saturation cases");
+
+        // pilots of a few LSB, which bring every bit of the pilot correlation into the angles
+        run_case("p20_l8_small", 30000);
+        check_counts(3, 0, "after the saturation cases");
     endtask
 
     // main
