@@ -1,0 +1,75 @@
+ndpsync verification
+====================
+
+The top-level testbench drives the block only through its ports and checks
+every estimate beat bit-exactly against the reference model's beats for the
+same input. The model is written from the specification in Python integers,
+and its cases are generated into the test cases folder by fixed seeds. A
+physical check of the model shows that it recovers a known channel at every
+bandwidth and LTF count. The RTL was written by other engineers than the
+testbench and the model.
+
+Runs
+----
+
+===============================  ==============================================================
+Run                              What it covers
+===============================  ==============================================================
+``workload``                     320 MHz, 8 LTF, FFT pace of one beat per 4.4 cycles in bursts,
+                                 no backpressure; the four bench figures
+``bandwidths``                   every bandwidth and LTF count after one table load, at the
+                                 maximum input rate (R1)
+``backpressure`` (seeds 1, 2)    random and long stalls, stalls on the last beats followed by
+                                 the next NDP (R5), a receiver that waits for TVALID (R12),
+                                 six- and eight-LTF NDPs held in pass 2
+``core_reset`` (seeds 1, 2)      core reset in symbol 3 (R2), during output with
+                                 ``m_est_tready`` low (R3), with an access pending (R4), between
+                                 clock edges (R13), and accesses in the first cycle after it
+``reg_reset``                    register reset in mid-NDP with the latched RAMP_BYPASS, every
+                                 register from a non-reset value, accesses after it
+``framing``                      short, long and unmarked symbols, invalid descriptors, a start
+                                 beat in mid-NDP, ERROR_COUNT saturation
+``registers``                    every response case, the staging register, table accesses
+                                 during an NDP, write and read in one cycle, ENABLE
+``ramp``                         residual delay of ±100 ns at 20 and 320 MHz, RAMP_BYPASS (R6)
+``saturation``                   full-scale samples at every saturation point, and pilots of a
+                                 few LSB that make every bit of the pilot correlation matter
+===============================  ==============================================================
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. All eleven take about
+10 s in Verilator on the RTL at commit 2de8a5d.
+
+Coverage and mutants
+--------------------
+
+At commit 2de8a5d the sign-off command's coverage and mutant checks give
+99.5% of lines (831 of 835) and 99.5% of branches (414 of 416), and catch 30
+of 30 mutants over all modules and 19 of 20 in control logic. Two points stay
+uncovered, with no exclusion needed for the bars:
+
+* the default arm of the AXI4-Lite slave's state machine, which no input can
+  reach because every state code is used;
+* the upper clamp of the unmapping output. Symbol 0 is rotated by a phasor of
+  at most 2047 in each part, so no unmapped value can exceed 32,766.
+
+One control mutant survives: ``landing`` stuck at 1 in the enable of word
+slot 0 of the write rotator. It reloads slot 0 in cycles where nothing lands
+and the last sampled beat has an even tone index. Between the real landing of
+tone 2w on chain 0 and the write of word w, the sampled tone stays 2w only
+until the next beat is accepted, and in that window the sample, its LTF sign,
+the chain and the phasor are all unchanged, so slot 0 reloads the value it
+already holds. Every other extra load falls after the previous word was
+written and before the next tone 2w lands and overwrites it. Every bandwidth
+has an even tone count, so no word spans two symbols. The mutant therefore
+changes no output, and no test at the ports can show it.
+
+Own checks
+----------
+
+The project's scripts cover the targets that the sign-off command does not
+measure: the latency of every row from its bank address register to the
+estimate output register (11 cycles against 12), a four-state simulation in
+which no control output is unknown after reset (RTL and placed netlist), a
+scan shift through every chain of the placed netlist, the SLVT share of
+placed cells, the pin order and the floorplan. Each was seen to fail on a bad
+input.
