@@ -9,9 +9,13 @@ RTL_FILES ?= $(shell python3 scripts/design_files.py)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 PLACED_DEF := $(BUILD)/5_place.def
 ROUTED_DEF := $(BUILD)/6_final.def
+FINAL_NETLIST := $(BUILD)/6_final.v
+PYTHON_EXE ?= python3
+HANDOFF := build/handoff
 
-.PHONY: synth units floorplan place equiv cts route eco signoff early check-floorplan check-pins image ci \
-	check-latency check-reset-x check-scan check-slvt check-route-length checks
+.PHONY: synth units floorplan place equiv cts route eco gds signoff handoff early check-floorplan check-pins image \
+	clock-report ci check-routed equiv-rtl check-latency check-reset-x check-scan check-slvt check-route-length checks \
+	routed-checks
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files; design.json lists them" >&2; exit 1; }
@@ -46,9 +50,66 @@ equiv:
 	@test -f $(BUILD)/5_place.v || { echo "equiv: $(BUILD)/5_place.v is not built, run make place" >&2; exit 1; }
 	$(EQUIV) $(BUILD)/synth/ndpsync.v $(BUILD)/5_place.v $(BUILD)/equiv
 
-cts route eco signoff:
-	@echo "$@: this stage is not part of the flow yet; the flow ends at placement (make place)" >&2
-	@exit 1
+equiv-rtl:
+	@test -f $(FINAL_NETLIST) || { echo "equiv-rtl: $(FINAL_NETLIST) is not built, run make eco" >&2; exit 1; }
+	$(EQUIV) rtl $(FINAL_NETLIST) $(BUILD)/equiv_rtl $(BUILD)/synth/stages
+
+cts: place
+	$(STAGE) 6_1_cts --fail-on '$(PNR_FATAL)' \
+		--inputs $(BUILD)/5_place.odb $(FLOW_COMMON) flow/clock.tcl flow/cts.tcl \
+		--outputs $(BUILD)/6_1_cts.odb -- $(PNR) flow/cts.tcl
+	$(STAGE) 6_2_repair --fail-on '$(PNR_FATAL)' \
+		--inputs $(BUILD)/6_1_cts.odb $(FLOW_COMMON) flow/clock.tcl flow/cts_repair.tcl \
+		--outputs $(BUILD)/6_2_repair.odb -- $(PNR) flow/cts_repair.tcl
+
+route: cts
+	$(STAGE) 6_3_route --fail-on '$(PNR_FATAL)' \
+		--inputs $(BUILD)/6_2_repair.odb $(FLOW_COMMON) flow/route.tcl \
+		--outputs $(BUILD)/6_3_route.odb $(BUILD)/6_3_route.def -- $(PNR) flow/route.tcl
+
+eco: route
+	$(STAGE) 6_4_eco --fail-on '$(PNR_FATAL)' \
+		--inputs $(BUILD)/6_3_route.odb $(FLOW_COMMON) flow/clock.tcl flow/eco.tcl \
+		--outputs $(BUILD)/6_final.odb $(ROUTED_DEF) $(FINAL_NETLIST) $(BUILD)/6_final.spef -- $(PNR) flow/eco.tcl
+
+gds: eco
+	$(STAGE) 6_5_gds --fail-on '^def2gds: [0-9]' --inputs $(ROUTED_DEF) scripts/def2gds.py \
+		--outputs $(BUILD)/6_final.gds -- $(PYTHON_EXE) scripts/def2gds.py $(ROUTED_DEF) $(BUILD)/6_final.gds
+
+clock-report: eco
+	$(STAGE) 6_6_clock_report --fail-on '$(PNR_FATAL)' \
+		--inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FLOW_COMMON) flow/clock.tcl flow/clock_report.tcl \
+		--outputs $(BUILD)/reports/6_final_clock_tree.rpt -- $(PNR) flow/clock_report.tcl
+
+# The checks all run, and the target fails at the end if any of them failed.
+signoff: gds clock-report
+	status=0; \
+	signoff run signoff/ndpsync.toml -j 4 || status=1; \
+	$(MAKE) routed-checks || status=1; \
+	exit $$status
+
+routed-checks:
+	status=0; \
+	scripts/check_latency.sh || status=1; \
+	scripts/check_reset_x.sh $(FINAL_NETLIST) || status=1; \
+	scripts/check_scan.sh $(FINAL_NETLIST) || status=1; \
+	python3 scripts/route_length.py $(ROUTED_DEF) || status=1; \
+	python3 scripts/slvt_share.py $(ROUTED_DEF) || status=1; \
+	python3 scripts/check_pins.py $(ROUTED_DEF) flow/pin_order.txt || status=1; \
+	python3 scripts/check_floorplan.py $(ROUTED_DEF) flow/settings.tcl || status=1; \
+	exit $$status
+
+handoff: gds
+	$(STAGE) 7_handoff --fail-on '$(PNR_FATAL)' \
+		--inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FLOW_COMMON) flow/handoff.tcl \
+		--outputs $(HANDOFF)/ndpsync.lef $(HANDOFF)/ndpsync.sdc -- $(PNR) flow/handoff.tcl
+	for corner in slow typical fast; do \
+		HANDOFF_CORNER=$$corner $(STAGE) 7_handoff_$$corner --fail-on '$(PNR_FATAL)' \
+			--inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF)/ndpsync.sdc $(FLOW_COMMON) \
+			flow/handoff_timing.tcl --outputs $(HANDOFF)/ndpsync_$$corner.lib $(HANDOFF)/ndpsync_$$corner.spef \
+			-- $(PNR) flow/handoff_timing.tcl || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(FINAL_NETLIST) flow/pin_order.txt $(HANDOFF)/
 
 early:
 	@test -f $(PLACED_DEF) || { echo "early: $(PLACED_DEF) is not built, run make place" >&2; exit 1; }
@@ -80,9 +141,14 @@ check-route-length:
 
 checks: check-latency check-reset-x check-scan check-slvt check-floorplan
 
+check-routed:
+	python3 scripts/check_routed.py $(ROUTED_DEF) $(BUILD)/reports/6_final_drc.rpt $(BUILD)/reports/6_final_timing.rpt
+
 ci:
 	signoff run signoff/ndpsync.toml --only lock,design,bench,mutants -j 8
-	$(MAKE) place
+	$(MAKE) eco
+	$(MAKE) check-routed
 	$(MAKE) equiv
+	$(MAKE) equiv-rtl
 	$(MAKE) early
 	$(MAKE) checks

@@ -34,6 +34,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # symbol banks: eight pairs in two rows of four along the south edge
+# The rows stand bank_row_gap apart, six M4 tracks, so that the upper banks' pins stay on their tracks.
+# Abutted, the lowest read pin of an upper bank (rd_out[0]) lies 48 nm above the lower bank's M4
+# obstruction, and its wire broke the M4 spacing at all eight seams.
 set bank_width [to_microns [[[lindex [macros_of fakeram7_256x256] 0] getMaster] getWidth]]
 set bank_height [to_microns [[[lindex [macros_of fakeram7_256x256] 0] getMaster] getHeight]]
 set channel_start [expr {$site_width * ceil($bank_width / $site_width)}]
@@ -44,7 +47,7 @@ set pairs {}
 foreach inst [macros_of fakeram7_256x256] {
     set pair [pair_index $inst]
     set x [expr {$core_margin + ($pair % 4) * $pair_step}]
-    set y [expr {$core_margin + ($pair / 4) * $bank_height}]
+    set y [expr {$core_margin + ($pair / 4) * ($bank_height + $bank_row_gap)}]
     # the A bank is mirrored so that both pin edges face the channel
     if {[string match *u_bank_a* [$inst getName]]} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
@@ -69,6 +72,7 @@ dict for {pair box} $pairs {
         }
     }
 }
+group_read_cones
 
 # tables in the north strip, under the fft stream pins
 set table_x [expr {$core_margin + 0.12 * $core_width}]
@@ -101,7 +105,7 @@ foreach pin $north_pins {
     set x [expr {$x + $pitch}]
 }
 set west_pins [dict get $edges west]
-set west_bottom [expr {$core_margin + 2 * $bank_height + 5.0}]
+set west_bottom [expr {$core_margin + 2 * $bank_height + $bank_row_gap + 5.0}]
 set pitch [expr {0.048 * floor(($die_height - 10.0 - $west_bottom) / [llength $west_pins] / 0.048)}]
 set y [expr {0.048 * round($west_bottom / 0.048) + 0.012}]
 foreach pin $west_pins {

@@ -22,8 +22,14 @@ check_placement
 # timing repair
 estimate_parasitics -placement
 repair_design
+group_read_cones
 detailed_placement
 repair_timing -setup -repair_tns 100
+# The repair can hang a large inverter on a full adder's sum, whose slow edge its own timing misses
+# (-79 ps once the read cones were grouped). A slew margin finds those nets, and a second pass recovers.
+repair_design -slew_margin 40
+repair_timing -setup -repair_tns 100
+group_read_cones
 detailed_placement
 
 # checks and reports

@@ -68,8 +68,9 @@ proc new_buffer {name master input output location} {
     return $inst
 }
 
-# the port is first cut from whatever the RTL tied to it
-proc drive_output_port {name net location} {
+# The port is first cut from whatever the RTL tied to it. New cells and nets get plain names, because an
+# instance named with brackets is written escaped to DEF and plain to SPEF, and the two then disagree.
+proc drive_output_port {name buffer net location} {
     global scan_buffer
     set bterm [[block] findBTerm $name]
     set old [$bterm getNet]
@@ -83,7 +84,7 @@ proc drive_output_port {name net location} {
     }
     set port [odb::dbNet_create [block] $name]
     $bterm connect $port
-    new_buffer ${name}_buffer $scan_buffer $net $port $location
+    new_buffer $buffer $scan_buffer $net $port $location
 }
 
 proc stitch_scan_chains {} {
@@ -115,8 +116,8 @@ proc stitch_scan_chains {} {
     set report {}
     dict for {chain flops} $chains {
         set in [port_net "scan_in\[$chain\]"]
-        set previous [odb::dbNet_create [block] "scan_in_buffered\[$chain\]"]
-        new_buffer "scan_in_buffer\[$chain\]" $::scan_buffer $in $previous [center [lindex $flops 0]]
+        set previous [odb::dbNet_create [block] scan_in_buffered_$chain]
+        new_buffer scan_in_buffer_$chain $::scan_buffer $in $previous [center [lindex $flops 0]]
         foreach flop $flops {
             [$flop findITerm SI] connect $previous
             set previous [[$flop findITerm QN] getNet]
@@ -125,7 +126,7 @@ proc stitch_scan_chains {} {
                 [$flop findITerm QN] connect $previous
             }
         }
-        drive_output_port "scan_out\[$chain\]" $previous [center [lindex $flops end]]
+        drive_output_port "scan_out\[$chain\]" scan_out_buffer_$chain $previous [center [lindex $flops end]]
         lappend report "chain $chain: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
     }
     return $report

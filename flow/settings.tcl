@@ -3,7 +3,7 @@ set build_dir build/flow
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
-# kit views, slow corner
+# kit views by corner
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram7_256x256 fakeram7_128x64}
@@ -13,6 +13,20 @@ foreach vt {LVT SLVT} {
         lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
     }
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set fast_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib.gz]
+    }
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set typical_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend typical_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib.gz]
+    }
+    lappend typical_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
 }
 set func_sdc constraints/func.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
@@ -24,6 +38,7 @@ set core_utilization 0.55
 set core_aspect 1.4
 set core_margin 2.16
 set pair_channel 14.0
+set bank_row_gap 0.288
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -39,9 +54,6 @@ set macro_power {fakeram7_256x256 2.0e-3 fakeram7_128x64 0.6e-3}
 set drop_limit 0.02
 set strap_width 1.6
 set strap_pitch 5.4
-set row_strap_width 0.288
-set row_strap_pitch 10.26
-set row_strap_offset 0.27
 set macro_strap_width 0.48
 set macro_strap_pitch 9.984
 set macro_strap_offset 1.2
@@ -56,3 +68,23 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.62
+
+# clock tree
+set clock_max_skew 50
+set clock_max_slew 45
+set macro_clock_offset 60
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer_delay 15
+set reg_clock_buffer BUFx4f_ASAP7_75t_L
+set reg_clock_step 15
+set port_skew_target 10
+set port_skew_move 12
+set clock_pad_buffer BUFx4f_ASAP7_75t_L
+set clock_pad_step 10
+set hold_margin 5
+
+# routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# eco
+set eco_rounds 2

@@ -1,13 +1,22 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-proc read_kit {} {
-    global tech_lef cell_lefs macro_masters slow_libs platform_dir
+# The macros have a typical view only, which both corners take.
+proc read_kit {{corners slow}} {
+    global tech_lef cell_lefs macro_masters slow_libs typical_libs fast_libs platform_dir
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
-    foreach lib $slow_libs { read_liberty $lib }
-    foreach master $macro_masters { read_liberty $platform_dir/lib/NLDM/$master.lib }
+    if {$corners eq "slow"} {
+        foreach lib $slow_libs { read_liberty $lib }
+        foreach master $macro_masters { read_liberty $platform_dir/lib/NLDM/$master.lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
+        foreach master $macro_masters { read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib }
+    }
 }
 
 proc read_constraints {} {
@@ -17,11 +26,11 @@ proc read_constraints {} {
     set_dont_use $dont_use_cells
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow} {constraints 1}} {
     global build_dir signal_layers clock_layers
-    read_kit
+    read_kit $corners
     read_db $build_dir/$name.odb
-    read_constraints
+    if {$constraints} { read_constraints }
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -56,6 +65,42 @@ proc pair_index {inst} {
     return $index
 }
 
+# Every combinational cell behind a bank's read data, up to the first register, joins the bank's pair
+# channel. Synthesis names the pair multiplexer and lane select flat, and repair buffers join no group,
+# so this goes by connectivity and runs again after each repair.
+proc group_read_cones {} {
+    set moved 0
+    foreach macro [macros_of fakeram7_256x256] {
+        set group [[block] findGroup pair_channel_[pair_index $macro]]
+        set nets {}
+        foreach iterm [$macro getITerms] {
+            if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        set seen {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential] || [dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                if {[$inst getGroup] ne $group} {
+                    if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+                    $group addInst $inst
+                    incr moved
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    puts "read cones: $moved cells joined their pair channel"
+}
+
 proc append_text {file text} {
     set out [open $file a]
     puts $out $text
@@ -83,7 +128,7 @@ proc timing_classes {} {
 proc report_timing_classes {file} {
     file mkdir [file dirname $file]
     set out [open $file w]
-    puts $out [format "setup wns %.1f tns %.1f, hold wns %.1f (ps, before the clock tree)" \
+    puts $out [format "setup wns %.1f tns %.1f, hold wns %.1f (ps)" \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
     puts $out [format "%-22s %10s %8s" class worst_ps failing]
     set details {}
@@ -108,13 +153,16 @@ proc report_timing_classes {file} {
     }
 }
 
-# Scan inputs are untimed in functional mode because scan_en is held at 0, so they are left out here.
+# Scan inputs are untimed in functional mode because scan_en is held at 0, so they are left out here, as
+# are the address inputs that the register map never reads.
 proc check_constrained {} {
     set text ""
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
     set faults [lmap line [split $text \n] {
         set line [string trim $line]
         if {$line eq "" || [string match */SI $line] || [string match Warning:* $line]} continue
+        set port [[block] findBTerm $line]
+        if {$port ne "NULL" && [llength [[$port getNet] getITerms]] == 0} continue
         set line
     }]
     if {[llength $faults]} {

@@ -94,6 +94,7 @@ def main(def_path, settings_path, order_path="flow/pin_order.txt"):
     halo = float(plan["macro_halo"])
     left, bottom, right, top = layout.die
     margin = float(plan["core_margin"])
+    row_gap = float(plan.get("bank_row_gap", 0.0))
     core = (left + margin, bottom + margin, right - margin, top - margin)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     aspect = core_width / core_height
@@ -109,6 +110,8 @@ def main(def_path, settings_path, order_path="flow/pin_order.txt"):
         box = (x, y, x + width, y + height)
         if master.startswith("fakeram"):
             macros.append((name, master, status, box, orient))
+        elif master.startswith(("FILLER", "DECAP")):
+            continue
         else:
             cells.append((name, box))
             if not master.startswith("TAPCELL"):
@@ -141,7 +144,7 @@ def main(def_path, settings_path, order_path="flow/pin_order.txt"):
         else:
             if orient != "N":
                 faults.append(f"{name} is {orient}, expected N (R0)")
-            if box[1] < core[1] + 2 * 84.0 or box[0] > core[0] + core_width / 2:
+            if box[1] < core[1] + 2 * 84.0 + row_gap or box[0] > core[0] + core_width / 2:
                 faults.append(f"{name} is not in the west half of the north strip")
     if sorted(pairs) != list(range(8)):
         faults.append(f"pairs found: {sorted(pairs)}")
@@ -153,7 +156,7 @@ def main(def_path, settings_path, order_path="flow/pin_order.txt"):
         if not 13.0 <= channel <= 16.0 or banks["a"][1] != banks["b"][1]:
             faults.append(f"pair {pair}: channel {channel:.2f} um, A at y {banks['a'][1]}, B at y {banks['b'][1]}")
         row = banks["a"][1] - core[1]
-        if abs(row - (pair // 4) * 84.0) > 0.01:
+        if abs(row - (pair // 4) * (84.0 + row_gap)) > 0.01:
             faults.append(f"pair {pair} is at {row:.2f} um above the core edge, expected row {pair // 4}")
     for i, (name, _, _, box, _) in enumerate(macros):
         for other, _, _, other_box, _ in macros[i + 1:]:

@@ -42,6 +42,16 @@ name = "fakeram7_256x256"
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers sit at word addresses, so the two byte-offset bits of each address are not decoded"
+
 [files]
 synth = "build/flow/synth/ndpsync.v"
 def = "build/flow/6_final.def"

@@ -1,0 +1,266 @@
+# rising-edge clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    set text ""
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] ($corner)"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# register clock pins of a clock; macros and clock gates are left out, as the port budgets do
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fakeram7_* $master] || [string match ICG* $master]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc mean_latency {pins corner} {
+    mean [lmap pin $pins {clock_arrival $pin $corner}]
+}
+
+proc iterm_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y
+}
+
+proc clock_pins_of_group {group} {
+    set pins {}
+    foreach inst [$group getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} { lappend pins [iterm_pin $clock] }
+    }
+    return $pins
+}
+
+# worst rising or falling slew at the clock pins of registers and macros
+proc clock_pin_slew {corner} {
+    set worst 0.0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set text ""
+        with_output_to_variable text {report_slews -scenes $corner -digits 2 $pin}
+        foreach value [regexp -all -inline {\d+\.\d+} $text] { set worst [expr {max($worst, $value)}] }
+    }
+    return $worst
+}
+
+# registers on the paths of the functional ports, by clock
+proc port_register_pins {clock} {
+    set inputs [lmap port [all_inputs] {
+        if {[get_name $port] in {core_clk reg_clk scan_en scan_mode}} continue
+        set port
+    }]
+    set cells {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set cells [get_full_name $cell] 1
+    }
+    lmap pin [register_clock_pins $clock] {
+        if {![dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} continue
+        set pin
+    }
+}
+
+proc report_clock_tree {file corners} {
+    global macro_clock_offset
+    file mkdir [file dirname $file]
+    set out [open $file w]
+    puts $out [format "%-8s %-8s %10s %10s %10s %10s %12s" clock corner mean_ps min_ps max_ps ports_ps port_regs]
+    foreach clock {core_clk reg_clk} {
+        set pins [register_clock_pins $clock]
+        set ports [port_register_pins $clock]
+        foreach corner $corners {
+            set times [lmap pin $pins {clock_arrival $pin $corner}]
+            set middle [mean $times]
+            set spread 0.0
+            foreach pin $ports { set spread [expr {max($spread, abs([clock_arrival $pin $corner] - $middle))}] }
+            puts $out [format "%-8s %-8s %10.1f %10.1f %10.1f %10.1f %12d" $clock $corner $middle \
+                [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $spread [llength $ports]]
+        }
+    }
+    puts $out ""
+    puts $out [format "%-40s %-8s %10s %10s %10s" macro corner clock_ps flops_ps offset_ps]
+    foreach macro [concat [macros_of fakeram7_256x256] [macros_of fakeram7_128x64]] {
+        set group [expr {[string match g_pair* [$macro getName]] ? [[block] findGroup pair_channel_[pair_index $macro]] : ""}]
+        foreach corner $corners {
+            set clock [clock_arrival [iterm_pin [$macro findITerm clk]] $corner]
+            if {$group ne ""} {
+                set flops [mean_latency [clock_pins_of_group $group] $corner]
+            } else {
+                set flops [mean_latency [register_clock_pins core_clk] $corner]
+            }
+            puts $out [format "%-40s %-8s %10.1f %10.1f %10.1f" [$macro getName] $corner $clock $flops [expr {$flops - $clock}]]
+        }
+    }
+    puts $out ""
+    foreach corner $corners {
+        puts $out [format "worst clock pin slew at %s: %.1f ps" $corner [clock_pin_slew $corner]]
+    }
+    close $out
+}
+
+# nets of a clock's ungated tree on the way from a clock pin back to the port, lowest first
+proc ungated_ancestors {iterm clock} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[string match clknet_*_$clock [$net getName]]} { lappend found $net }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $found
+}
+
+# input pin of the cell that takes a register's clock from the ungated tree
+proc clock_entry {iterm clock} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set name [[$input getNet] getName]
+        if {$name eq $clock || [string match clknet_*_$clock $name]} { return $input }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# moves a clock entry to the ungated net above it whose edge comes closest to shift earlier; with
+# no_later, to the lowest one that is at least that early
+proc retap {entry clock shift corner {no_later 0}} {
+    set driver [[$entry getNet] getFirstOutput]
+    set wanted [expr {[clock_arrival [iterm_pin $driver] $corner] - $shift}]
+    set best ""
+    foreach net [ungated_ancestors $entry $clock] {
+        set arrival [clock_arrival [iterm_pin [$net getFirstOutput]] $corner]
+        if {$no_later} {
+            if {$arrival <= $wanted && ($best eq "" || $arrival > [lindex $best 1])} { set best [list $net $arrival] }
+        } elseif {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+            set best [list $net $arrival]
+        }
+    }
+    if {$best eq ""} { return [list [[$entry getNet] getName] [clock_arrival [iterm_pin $driver] $corner] $wanted] }
+    lassign $best net arrival
+    $entry disconnect
+    $entry connect $net
+    return [list [$net getName] $arrival $wanted]
+}
+
+# delays the edge at some clock pins by a chain of buffers in front of them, each stage timed on estimated
+# wires against the edge before the first; the macros' 25 fF clock pins take a larger buffer
+proc pad_clock {iterms delay corner {master ""}} {
+    global clock_pad_buffer clock_pad_step
+    if {$master eq ""} { set master $clock_pad_buffer }
+    set pins [lmap iterm $iterms {iterm_pin $iterm}]
+    estimate_parasitics -placement
+    set start [clock_arrival [lindex $pins 0] $corner]
+    set stages 0
+    while {$stages < 12 && [clock_arrival [lindex $pins 0] $corner] - $start < $delay - $clock_pad_step / 2} {
+        lassign [iterm_location [lindex $iterms 0]] x y
+        insert_buffer -buffer_cell $master -load_pins $pins -buffer_name clock_pad -net_name clock_pad \
+            -location [list [to_microns $x] [to_microns $y]]
+        estimate_parasitics -placement
+        incr stages
+    }
+    return $stages
+}
+
+# Registers on port paths to the mean latency that the port budgets count from. Late groups are moved up
+# their own branch at the clock gate or leaf buffer where they leave the ungated tree, and early ones get
+# buffers in front of it; moves is late, early or both. Every group is timed before the first change.
+proc steer_port_registers {clock corner target passes moves} {
+    set changed 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set middle [mean_latency [register_clock_pins $clock] $corner]
+        set entries {}
+        foreach pin [port_register_pins $clock] {
+            set entry [clock_entry [[block] findITerm [get_full_name $pin]] $clock]
+            if {$entry ne ""} { dict lappend entries [get_full_name_of $entry] [clock_arrival $pin $corner] }
+        }
+        set moved 0
+        dict for {name times} $entries {
+            set off [expr {[mean $times] - $middle}]
+            if {abs($off) < $target || ($off > 0 && $moves eq "early") || ($off < 0 && $moves eq "late")} continue
+            lassign [split $name /] inst pin
+            set entry [[[block] findInst $inst] findITerm $pin]
+            if {$off > 0} {
+                lassign [retap $entry $clock $off $corner] tap arrival wanted
+                puts [format "port registers %s, pass %d: %d late by %.1f ps, tap %s at %.1f ps (wanted %.1f ps)" \
+                    $name $pass [llength $times] $off $tap $arrival $wanted]
+            } else {
+                set stages [pad_clock [list $entry] [expr {-$off}] $corner]
+                puts [format "port registers %s, pass %d: %d early by %.1f ps, %d buffers" \
+                    $name $pass [llength $times] [expr {-$off}] $stages]
+            }
+            incr moved
+        }
+        estimate_parasitics -placement
+        incr changed $moved
+        if {!$moved} break
+    }
+    return $changed
+}
+
+# The macro clocks offset ahead of the mean of their channel flops (the tables: of all core_clk registers),
+# by moving each macro's own buffer up its branch where it is late and by buffers where it is early; moves
+# is late, early or both. Every macro is timed before the first change.
+proc steer_macros {offset corner tolerance passes moves} {
+    set core_pins [register_clock_pins core_clk]
+    set changed 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set changes {}
+        foreach macro [concat [macros_of fakeram7_256x256] [macros_of fakeram7_128x64]] {
+            if {[string match g_pair* [$macro getName]]} {
+                set flops [mean_latency [clock_pins_of_group [[block] findGroup pair_channel_[pair_index $macro]]] $corner]
+            } else {
+                set flops [mean_latency $core_pins $corner]
+            }
+            set net [[$macro findITerm clk] getNet]
+            set late [expr {[clock_arrival [iterm_pin [$macro findITerm clk]] $corner] - $flops + $offset}]
+            if {abs($late) < $tolerance || ($late > 0 && $moves eq "early") || ($late < 0 && $moves eq "late")} continue
+            if {[dict exists $changes [$net getName]]} continue
+            dict set changes [$net getName] [list $macro $late]
+        }
+        dict for {name change} $changes {
+            lassign $change macro late
+            set net [[block] findNet $name]
+            if {$late > 0} {
+                set buffer [[$net getFirstOutput] getInst]
+                while {[string match clock_pad* [$buffer getName]]} {
+                    set buffer [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+                }
+                lassign [retap [$buffer findITerm A] core_clk $late $corner] tap arrival wanted
+                puts [format "macro clock %s, pass %d: late by %.1f ps, tap %s at %.1f ps (wanted %.1f ps)" \
+                    [$macro getName] $pass $late $tap $arrival $wanted]
+            } else {
+                set pins [lmap iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set iterm
+                }]
+                puts [format "macro clock %s, pass %d: early by %.1f ps, %d buffers" \
+                    [$macro getName] $pass [expr {-$late}] [pad_clock $pins [expr {-$late}] $corner $::macro_clock_buffer]]
+            }
+            incr changed
+        }
+        estimate_parasitics -placement
+        if {![dict size $changes]} break
+    }
+    return $changed
+}
+
+proc get_full_name_of {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }

@@ -1,0 +1,42 @@
+source flow/setup.tcl
+set clock_tree_built 1
+load_stage 6_2_repair {slow fast}
+set_opt_config -keep_sizing_vt 1
+# Once it took the target for out of reach (RSZ-9960), the repair on global routes stopped at -54 ps.
+# Closing the reachable ends at high effort took the same database to -5 ps.
+set_opt_config -close_reachable 1
+set_effort high
+
+# global route
+global_route -congestion_report_file $build_dir/reports/6_3_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global routes
+# The scan_en tree's long upper wires broke the 320 ps slew limit after extraction, so limits are
+# repaired first, with a margin.
+repair_design -slew_margin 10 -cap_margin 10
+# Hold goes first, because the setup repair takes itself back where it costs hold slack at ends that
+# already miss (once from -62.7 ps).
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+group_read_cones
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_timing_classes $build_dir/reports/6_3_global_route_timing.rpt
+
+# detailed route
+# ASAP7's technology LEF has no antenna rules, so the router's antenna cure finds nothing to do.
+detailed_route -output_drc $build_dir/reports/6_3_route_drc.rpt -verbose 1
+
+# fill and supplies
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage 6_3_route
+write_verilog $build_dir/6_3_route.v
