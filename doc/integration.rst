@@ -1,0 +1,60 @@
+ndpsync integration notes
+=========================
+
+Clock insertion delay
+---------------------
+
+Both clock trees are built to one insertion delay, so that the top delivers
+``core_clk`` and ``reg_clk`` with their rising edges aligned at the block's
+pins and the neighbour's port registers are balanced to the block's. The
+delay is the mean clock arrival at the block's registers, macros and clock
+gates left out, which is also what the port budgets count from.
+
+==========  ==============  ==============  ==================
+Corner      ``core_clk``    ``reg_clk``     Port register skew
+==========  ==============  ==============  ==================
+slow        324.5 ps        339.1 ps        23.8 ps
+typical     245.1 ps        248.1 ps        21.5 ps
+fast        201.0 ps        195.0 ps        20.1 ps
+==========  ==============  ==============  ==================
+
+The top should balance to about 246 ps at the typical corner. The figures are
+from the clock tree report of the routed layout at commit 285edc4 (``make
+clock-report``), as the run record on the clock trees and the macro clock
+offset gives them. The macro figures of that record rest on the macros'
+typical-only timing view.
+
+Port timing
+-----------
+
+The block meets the budgets of the interface document counted from the mean
+clock arrival above. Every input, the clocks included, is assumed driven by
+a BUFx4_ASAP7_75t_L and every output loaded with 5 fF. The asynchronous
+resets ``core_rst_n`` and ``reg_rst_n`` need no relation to a clock edge;
+their wires inside the block are bounded by one period of their clock.
+
+Pins
+----
+
+The north edge carries the FFT stream group west of the estimate stream group
+on M5, in the order of the pin-order file handed over with the views. The
+west edge carries the clocks, resets, AXI4-Lite, ``irq`` and the scan ports
+on M4. The supply pins are the M9 straps, VDD and VSS alternating at a pitch
+of 5.4 um, and the top's grid must feed them on M9.
+
+Scan
+----
+
+There are 16 chains. Chains 0 to 14 are on ``core_clk`` and chain 15 is on
+``reg_clk``; chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. In shift
+mode both clocks run at 5.0 ns with ``scan_en`` and ``scan_mode`` at 1, and
+``scan_mode`` bypasses the reset synchronizers.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the LEF abstract, a Liberty view and a SPEF
+for each corner (slow, typical, fast), the final netlist, the SDC and the
+pin-order file. Each Liberty view is written in a session of its own, from an
+SDC without the driving cells, so that the fast view carries fast clock-to-
+output delays.
