@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
-HAND_MODELS = ("tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/fakeram7_128x64.v")
+HAND_MODELS = ("tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/ICG_sizes_ASAP7_75t_L.v", "tb/models/fakeram7_128x64.v")
 CHAINS = 16
 
 
