@@ -30,7 +30,7 @@ Timing repair
 With the grouped cones the placement repair ended at -79.1 ps, although its
 own table had passed +17.9 ps. Its last step had hung an INVx11 on the sum
 output of a full adder (``_178006_``, 231 ps of slew), and a second call of
-``repair_timing`` took itself back (RSZ-9930). A ``repair_design
+``repair_timing`` took itself back. A ``repair_design
 -slew_margin 40`` between two repair calls finds such nets, and the second
 call then met timing.
 
@@ -54,6 +54,6 @@ Design area (um2)                      59,727        59,860
 
 The estimate still misses 12.6 mV. Its worst pins are clock gates, which it
 charges 50 uW each, and the rows beside the M9 strap at x = 339 um, whose
-stacks the grid builder removes (PDN-0195) because the strap straddles the
+stacks the grid builder removes because the strap straddles the
 halo of pair 3's A bank. The sign-off ``ir`` check at the workload's
 activity is the figure that counts, and the first whole run records it.

@@ -9,3 +9,5 @@ rtl-4,uncommitted tree,rtl,placement,-23.1,-23.1,5.8,0,,59403,supply_drop.rst
 rtl-5,uncommitted tree,rtl,placement,0.8,0.0,6.0,,,59536,
 rtl-6,09fe066,rtl,placement,21.1,0.0,5.7,,,59658,
 rtl-7,09fe066,rtl,placement,21.2,0.0,5.8,,,59727,placement.rst
+route-1,f7ebef3,rtl,whole sign-off,5.6,0.0,4.7,0,8,,signoff_first.rst
+route-2,285edc4,rtl,ECO (router's extraction),-5.4,-20.4,7.5,0,0,,clock_tree.rst

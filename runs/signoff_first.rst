@@ -39,7 +39,7 @@ The placement estimate of the drop did not change (16.8 and 26.8 mV).
 lies 48 nm above the lower bank's M4 obstruction. The rows now stand
 0.288 um apart (six M4 tracks). A gap of one cell row (0.27 um) took the
 upper banks' pins off their tracks, and the router found no access point on
-4,184 pins (DRT-0073).
+4,184 pins.
 
 **Scan names.** The scan stitch named its port buffers
 ``scan_in_buffer[N]`` and ``scan_out[N]_buffer``. DEF writes such names
