@@ -1,0 +1,1 @@
+detailed_route -check_only -output_drc $marker_report
