@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_THREADS := $(THREADS)
 STAGE := python3 flow/stage.py
 RTL_FILES ?= $(shell python3 scripts/design_files.py)
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc $(wildcard $(FLOW_HOOKS)/*.tcl)
 PLACED_DEF := $(BUILD)/5_place.def
 ROUTED_DEF := $(BUILD)/6_final.def
 FINAL_NETLIST := $(BUILD)/6_final.v
@@ -43,7 +43,7 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) 5_place --fail-on '$(PNR_FATAL)' \
-		--inputs $(BUILD)/4_scan.odb $(FLOW_COMMON) flow/scan.tcl flow/place.tcl $(wildcard $(FLOW_HOOKS)/5_place.tcl) \
+		--inputs $(BUILD)/4_scan.odb $(FLOW_COMMON) flow/scan.tcl flow/place.tcl \
 		--outputs $(BUILD)/5_place.odb $(PLACED_DEF) $(BUILD)/5_place.v -- $(PNR) flow/place.tcl
 
 equiv:

@@ -5,8 +5,9 @@ set_opt_config -keep_sizing_vt 1
 estimate_parasitics -placement
 
 # clock trees
-set macros [concat [macros_of fakeram7_256x256] [macros_of fakeram7_128x64]]
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+set tree_options {}
+run_hook tree_options
+clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -21,7 +22,7 @@ foreach clock {core_clk reg_clk} { steer_port_registers $clock fast $port_skew_m
 # corner, where the macros' hold binds. A leaf that also drives flops gives its macros a buffer of their own
 # first. The ECO stage pads macros that end early on extracted wires.
 set leaves {}
-foreach macro $macros {
+foreach macro [concat [macros_of fakeram7_256x256] [macros_of fakeram7_128x64]] {
     dict lappend leaves [[[$macro findITerm clk] getNet] getName] $macro
 }
 dict for {name members} $leaves {

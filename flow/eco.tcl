@@ -3,8 +3,7 @@ source flow/clock.tcl
 set clock_tree_built 1
 load_stage 6_3_route {slow fast}
 set_opt_config -keep_sizing_vt 1
-set_opt_config -close_reachable 1
-set_effort high
+run_hook repair_effort
 
 # routed timing and markers
 proc routed_figures {tag} {
@@ -12,7 +11,8 @@ proc routed_figures {tag} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/$tag.spef
     read_spef $build_dir/$tag.spef
-    detailed_route -check_only -output_drc $build_dir/reports/${tag}_drc.rpt
+    set ::marker_report $build_dir/reports/${tag}_drc.rpt
+    run_hook router_markers
     set markers 0
     set file [open $build_dir/reports/${tag}_drc.rpt]
     foreach block [split [regsub -all {violation type:} [read $file] "\x01"] "\x01"] {
@@ -59,7 +59,7 @@ proc eco_round {round} {
     puts "eco round $round: $pads clock pads, [dict size $touched] nets rerouted"
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/6_4_eco_${round}_route_drc.rpt -verbose 1
-    finish_route
+    run_hook eco_route
     filler_placement $fill_cells
     global_connect
     check_placement

@@ -2,10 +2,7 @@ source flow/setup.tcl
 set clock_tree_built 1
 load_stage 6_2_repair {slow fast}
 set_opt_config -keep_sizing_vt 1
-# Once it took the target for out of reach (RSZ-9960), the repair on global routes stopped at -54 ps.
-# Closing the reachable ends at high effort took the same database to -5 ps.
-set_opt_config -close_reachable 1
-set_effort high
+run_hook repair_effort
 
 # global route
 global_route -congestion_report_file $build_dir/reports/6_3_congestion.rpt
@@ -16,15 +13,15 @@ report_worst_slack -min
 # repair on global routes
 # The scan_en tree's long upper wires broke the 320 ps slew limit after extraction, so limits are
 # repaired first, with a margin.
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 # Hold goes first, because the setup repair takes itself back where it costs hold slack at ends that
-# already miss (once from -62.7 ps).
+# already miss (once at -62.7 ps).
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 group_read_cones
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_timing_classes $build_dir/reports/6_3_global_route_timing.rpt

@@ -54,9 +54,6 @@ set macro_power {fakeram7_256x256 2.0e-3 fakeram7_128x64 0.6e-3}
 set drop_limit 0.02
 set strap_width 1.6
 set strap_pitch 5.4
-set macro_strap_width 0.48
-set macro_strap_pitch 9.984
-set macro_strap_offset 1.2
 
 # scan
 set scan_chains 16
@@ -70,14 +67,13 @@ set scan_enable_fanout 24
 set place_density 0.62
 
 # clock tree
-set clock_max_skew 50
-set clock_max_slew 45
 set macro_clock_offset 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_buffer_delay 15
 set reg_clock_buffer BUFx4f_ASAP7_75t_L
 set reg_clock_step 15
-set port_skew_target 10
+# The ECO pads port-register groups to within 6 ps of the mean, well inside the 35 ps bound, because
+# an early capture register costs its input path setup (-7.1 ps at sign-off with 10 ps).
+set port_skew_target 6
 set port_skew_move 12
 set clock_pad_buffer BUFx4f_ASAP7_75t_L
 set clock_pad_step 10

@@ -34,11 +34,16 @@ proc load_stage {name {corners slow} {constraints 1}} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# settings and reports that only the router offers, from the hooks folder, in the global scope
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
 proc save_stage {name} {
     global build_dir
-    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
-        source $::env(FLOW_HOOKS)/$name.tcl
-    }
+    run_hook $name
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
 }
