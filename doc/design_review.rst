@@ -3,7 +3,8 @@ ndpsync design review
 
 The plan was reviewed against the requirements alone, before any design
 work, by working concrete cases through it. A second review of the plan
-added three cases (R11 to R13). Each row gives the failing case, its
+added three cases (R11 to R13) and found two of the first review's faults
+(R1 and R7) still in the plan's memories table. Each row gives the failing case, its
 severity, the change made to the plan, and the run or script that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -23,7 +24,9 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - One sign bit per bin, each bandwidth at its own base word (124 of 128
        words). Grid and pilot bins are fixed rules in the RTL.
-     - ``bandwidths``: every bandwidth in a row after one table load
+     - ``bandwidths``: every bandwidth in a row after one table load. The
+       second review found the plan's memories table still at two bits per
+       bin; the specification's memories section gives the one-bit layout.
    * - R2
      - Nothing marked the start of an NDP. After a core reset in symbol 3, or
        one symbol with a wrong ``s_fft_tlast``, the block framed the rest as a
@@ -82,7 +85,9 @@ Bench runs are named by their ``+test`` argument.
      - The macros are read every cycle at the held address, with the pair
        multiplexer and lane select ahead of an L x 32-bit capture register,
        so every row takes 11 cycles.
-     - the project's latency script on the RTL, against 12 cycles
+     - the project's latency script on the RTL, against 12 cycles. The
+       second review found the plan's memories table still at one read per
+       8/L cycles; the specification's memories section gives one a cycle.
    * - R8
      - The pass length assumed 1,024 grid tones at 320 MHz. The grid has
        1,000, so reading all 512 addresses would have sent 24 stale tones.
