@@ -83,4 +83,7 @@ set hold_margin 5
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # eco
-set eco_rounds 2
+set eco_rounds 3
+# Sign-off's extraction read setup 1.7 ps below the router's on the same layout, so the ECO repairs setup
+# to a margin above zero.
+set eco_setup_margin 5
