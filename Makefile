@@ -145,7 +145,7 @@ check-routed:
 	python3 scripts/check_routed.py $(ROUTED_DEF) $(BUILD)/reports/6_final_drc.rpt $(BUILD)/reports/6_final_timing.rpt
 
 ci:
-	signoff run signoff/ndpsync.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/ndpsync.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) eco
 	$(MAKE) check-routed
 	$(MAKE) equiv

@@ -476,7 +476,11 @@ Pilot table                 fakeram7_128x64     1      written in symbol 0, read
 
 Each macro stands behind a wrapper (``sram_256x256``, ``sram_128x64``). All are
 single-port and clocked by ``core_clk``. The kit ships no model for the
-128x64 macro, so the project supplies one.
+128x64 macro, so the project supplies one. The LTF table holds one sign bit
+per bin, 64 bins a word, in the layout that the input correlator gives:
+bit *j & 63* of word *B + (j >> 6)*, with base words 0, 4, 12, 28 and 60 for
+20 to 320 MHz. The symbol banks are read in every cycle of the passes, each
+address held for 8/L cycles, so that every row has its own read.
 
 Sizing
 ------
@@ -525,9 +529,23 @@ partition's order. The west edge carries the clocks, resets, AXI4-Lite,
 Power grid
 ----------
 
-Signals and clocks route on M1 to M7. The supply mesh is on M8 and M9 and is
-fed at the block's M9 pins, which are the M9 straps (1.6 um wide at a pitch
-of 5.4 um). The standard-cell rails are joined to M9 by via stacks, and the
-macros' M4 supply stripes are joined to M8 and M9 over the macros. The
-static drop must stay within 2% of the supply on each rail at the workload's
-power, with 2.0 mW for each 256x256 macro and 0.6 mW for each 128x64 macro.
+Signals and clocks route on M1 to M7. The supply grid is the M9 straps
+(1.6 um wide at a pitch of 5.4 um), which are also the block's supply pins
+and are fed there by the chip's grid. The M1 and M2 standard-cell rails rise
+to the M9 straps by single-cut via stacks, which keep the rail vias out of
+most M3 to M7 tracks, and the macros' M4 supply stripes rise to the M9 straps
+over the macros in the same way. An M8 layer of straps was tried and left out:
+its via arrays broke the deck's V8 and M8 spacing rules, and the drop stayed
+within its limit without it. The static drop must stay within 2% of the
+supply on each rail at the workload's power, with 2.0 mW for each 256x256
+macro and 0.6 mW for each 128x64 macro.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 09fe066, the last commit that changed
+``rtl/``. Routing, the sign-off runs, coverage and the review rows called for
+no later change. A change to ``rtl/`` after the freeze needs a reason from a
+sign-off report, a review row or a failing test, named in its commit, and
+reruns coverage and mutants, which CI runs on every landing from the freeze
+on.
