@@ -106,10 +106,13 @@ handoff: gds
 	for corner in slow typical fast; do \
 		HANDOFF_CORNER=$$corner $(STAGE) 7_handoff_$$corner --fail-on '$(PNR_FATAL)' \
 			--inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF)/ndpsync.sdc $(FLOW_COMMON) \
-			flow/handoff_timing.tcl --outputs $(HANDOFF)/ndpsync_$$corner.lib $(HANDOFF)/ndpsync_$$corner.spef \
+			flow/handoff_timing.tcl --outputs $(HANDOFF)/ndpsync_$$corner.lib \
 			-- $(PNR) flow/handoff_timing.tcl || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(FINAL_NETLIST) flow/pin_order.txt $(HANDOFF)/
+	cp $(BUILD)/6_final.gds $(HANDOFF)/ndpsync.gds
+	cp $(FINAL_NETLIST) $(HANDOFF)/ndpsync.v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/ndpsync.spef
+	cp flow/pin_order.txt $(HANDOFF)/
 
 early:
 	@test -f $(PLACED_DEF) || { echo "early: $(PLACED_DEF) is not built, run make place" >&2; exit 1; }

@@ -10,19 +10,25 @@ pins and the neighbour's port registers are balanced to the block's. The
 delay is the mean clock arrival at the block's registers, macros and clock
 gates left out, which is also what the port budgets count from.
 
-==========  ==============  ==============  ==================
+==========  ==============  ==============  ==========================
 Corner      ``core_clk``    ``reg_clk``     Port register skew
-==========  ==============  ==============  ==================
-slow        324.5 ps        339.1 ps        23.8 ps
-typical     245.1 ps        248.1 ps        21.5 ps
-fast        201.0 ps        195.0 ps        20.1 ps
-==========  ==============  ==============  ==================
+==========  ==============  ==============  ==========================
+slow        333.6 ps        339.2 ps        15.7 ps and 2.8 ps
+typical     251.8 ps        248.1 ps        15.4 ps and 3.1 ps
+fast        206.3 ps        195.0 ps        15.7 ps and 3.5 ps
+==========  ==============  ==============  ==========================
 
-The top should balance to about 246 ps at the typical corner. The figures are
-from the clock tree report of the routed layout at commit 285edc4 (``make
-clock-report``), as the run record on the clock trees and the macro clock
-offset gives them. The macro figures of that record rest on the macros'
-typical-only timing view.
+The top should balance to about 250 ps at the typical corner. The skew
+column gives the largest distance of a port-path register from its clock's
+mean, for ``core_clk`` and then ``reg_clk``; the bound is 35.45 ps. The
+figures are from the clock tree report of the routed layout at commit
+678f3e7 (``make clock-report``), read on the router's extraction, as the run
+record on the clock trees and the macro clock offset gives them. The macro
+figures of that record rest on the macros' typical-only timing view.
+
+The block is one flat level with no hardened partition inside it, so its
+sign-off timing is already flat and no hierarchical timing check applies
+inside it. The top times the block from the hand-off views below.
 
 Port timing
 -----------
@@ -53,8 +59,12 @@ mode both clocks run at 5.0 ns with ``scan_en`` and ``scan_mode`` at 1, and
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, a Liberty view and a SPEF
-for each corner (slow, typical, fast), the final netlist, the SDC and the
+``make handoff`` writes the GDS, the LEF abstract, a Liberty view for each
+corner (slow, typical, fast), one SPEF, the final netlist, the SDC and the
 pin-order file. Each Liberty view is written in a session of its own, from an
 SDC without the driving cells, so that the fast view carries fast clock-to-
-output delays.
+output delays: on the final layout ``m_est_tvalid`` rises 418 ps after the
+clock at the slow corner, 316 ps at the typical one and 259 ps at the fast
+one, at the smallest load of each table. The SPEF is the router's extraction
+with the platform's one set of wire rules, which serves every corner; the
+sign-off command extracts each corner on its own.

@@ -7,4 +7,3 @@ read_spef $build_dir/6_final.spef
 
 # one corner in the session, so that no other corner's delays reach the view
 write_timing_model -library_name ndpsync_$corner build/handoff/ndpsync_$corner.lib
-file copy -force $build_dir/6_final.spef build/handoff/ndpsync_$corner.spef
