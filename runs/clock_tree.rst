@@ -1,7 +1,7 @@
 Clock trees and macro clock offset
 ==================================
 
-Uncommitted tree on commit f7ebef3, ``make gds clock-report`` at 8 threads.
+Commit 678f3e7, ``make gds clock-report`` at 8 threads.
 The figures are from ``build/flow/reports/6_final_clock_tree.rpt``, read on
 the extracted routed layout with the slow, typical and fast libraries. The
 macros have a typical view only, so every macro figure below rests on it.
@@ -22,9 +22,12 @@ Moving a leaf loads the net above it, so the offsets that placement shows
 do not survive routing. ``flow/eco.tcl`` therefore times the routed layout
 once more and only adds delay: a macro clock more than 10 ps ahead of its
 aim gets BUFx12f stages at its pin, and a port-register group more than
-10 ps early at the slow corner gets BUFx4f stages in front of its clock
-gate. The first round padded 3 macros and 9 groups, the second 1 macro and 2
-groups.
+6 ps early at the slow corner gets BUFx4f stages in front of its clock
+gate, and a failing capture register's clock gate gets useful skew (see
+the record on ECO rounds). The first round padded 3 macros and 10 groups,
+the second 2 macros, 6 groups and one gate for skew, the third 1 macro and
+4 groups. The last pad of a bank macro joins its pair channel's fence, so
+that it stands beside the pin.
 
 Insertion delay and skew
 ------------------------
@@ -36,17 +39,17 @@ port-path register from that mean. The bound is 5% of the period, 35.45 ps.
 =========  ========  ===========  ==========  ==========  ============
 Clock      Corner    Latency ps   Min ps      Max ps      Port skew ps
 =========  ========  ===========  ==========  ==========  ============
-core_clk   slow      324.5        294.4       412.6       23.8
-core_clk   typical   245.1        219.1       317.1       21.5
-core_clk   fast      201.0        177.4       269.6       20.1
-reg_clk    slow      339.1        336.3       340.7       2.8
-reg_clk    typical   248.1        245.0       249.8       3.1
+core_clk   slow      333.6        294.5       412.9       15.7
+core_clk   typical   251.8        219.2       319.4       15.4
+core_clk   fast      206.3        177.5       272.0       15.7
+reg_clk    slow      339.2        336.4       340.7       2.8
+reg_clk    typical   248.1        245.0       249.9       3.1
 reg_clk    fast      195.0        191.4       197.2       3.5
 =========  ========  ===========  ==========  ==========  ============
 
-The two trees meet within 3 ps at the typical corner, where the integration
-notes should take the insertion delay (about 246 ps). They part by 14.6 ps
-at the slow corner and 6.0 ps at the fast one, because the ``reg_clk``
+The two trees meet within 3.7 ps at the typical corner, where the insertion
+delay is about 250 ps. They part by 5.6 ps at the slow corner and 11.3 ps
+at the fast one, because the ``reg_clk``
 chain is mostly cell delay and ``core_clk`` mostly wire.
 
 The spread inside ``core_clk`` is wide (118 ps at the slow corner). The
@@ -64,20 +67,23 @@ hold, 55 ps with the 10% derate of the typical-only view.
 =====================  ==========  ==========  ==========
 Macros                 Slow ps     Typical ps  Fast ps
 =====================  ==========  ==========  ==========
-Smallest offset        61.9        45.6        35.2
-Largest offset         107.2       81.4        67.3
+Smallest offset        68.1        47.8        36.7
+Largest offset         108.6       82.7        69.5
 =====================  ==========  ==========  ==========
 
 The taps are a level of the tree apart, 30 to 40 ps, so the offset lands
-between 35 and 67 ps at the fast corner. Where it is short, hold repair
+between 37 and 70 ps at the fast corner. Where it is short, hold repair
 buffers the macro inputs that miss. Pads can only add delay, so the short
 ones stay short.
 
 Clock slew
 ----------
 
-The worst clock-pin slew is 60.8 ps at the slow corner, 54.4 ps at the
-typical one (limit 60 ps) and 51.3 ps at the fast one. A first ECO with
-BUFx2 and then BUFx4f pads at the macros read 119.5 and 74.1 ps at the
-typical corner on the three padded macro clock pins. Each macro clock pin
-loads 25 fF, so the macro pads are now BUFx12f.
+The worst clock-pin slew, macros included, is 52.7 ps at the slow corner,
+47.2 ps at the typical one (limit 60 ps) and 47.7 ps at the fast one. A
+first ECO with BUFx2 and then BUFx4f pads at the macros read 119.5 and
+74.1 ps at the typical corner on the three padded macro clock pins. Each
+macro clock pin loads 25 fF, so the macro pads are BUFx12f. Before the last
+pad joined the fence, pair 0's A bank read 61.4 ps (dc8795d). The whole
+sign-off run at a503487 counts the registers' clock pins only and read
+48.1 ps there.

@@ -11,3 +11,12 @@ rtl-6,09fe066,rtl,placement,21.1,0.0,5.7,,,59658,
 rtl-7,09fe066,rtl,placement,21.2,0.0,5.8,,,59727,placement.rst
 route-1,f7ebef3,rtl,whole sign-off,5.6,0.0,4.7,0,8,,signoff_first.rst
 route-2,285edc4,rtl,ECO (router's extraction),-5.4,-20.4,7.5,0,0,,clock_tree.rst
+rtl-8,uncommitted tree,rtl,placement,24.9,0.0,5.8,,,59860,read_cones_and_rails.rst
+rtl-9,uncommitted tree,rtl,routed,1.6,0.0,9.7,0,8512,,signoff_first.rst
+rtl-10,uncommitted tree,rtl,global route,-5.0,-14.8,8.3,0,,,clock_tree.rst
+route-3,d7853bf,rtl,ECO (router's extraction),-0.5,-0.5,7.2,0,0,,eco_useful_skew.rst
+route-4,uncommitted tree,rtl,ECO (router's extraction),-13.4,-39.6,7.2,0,0,,eco_useful_skew.rst
+route-5,dc8795d,rtl,ECO (router's extraction),0.1,0.0,7.7,0,0,,eco_useful_skew.rst
+route-6,a503487,rtl,whole sign-off (PASS),5.7,0.0,7.5,0,0,15291,signoff_final.rst
+route-7,uncommitted tree,rtl,ECO (router's extraction),2.6,0.0,7.2,0,0,,eco_useful_skew.rst
+route-8,678f3e7,rtl,ECO (router's extraction),1.5,0.0,7.3,0,0,,eco_useful_skew.rst
