@@ -13,17 +13,20 @@ gates left out, which is also what the port budgets count from.
 ==========  ==============  ==============  ==========================
 Corner      ``core_clk``    ``reg_clk``     Port register skew
 ==========  ==============  ==============  ==========================
-slow        333.6 ps        339.2 ps        15.7 ps and 2.8 ps
-typical     251.8 ps        248.1 ps        15.4 ps and 3.1 ps
-fast        206.3 ps        195.0 ps        15.7 ps and 3.5 ps
+slow        333.6 ps        339.1 ps        15.7 ps and 2.7 ps
+typical     251.9 ps        248.1 ps        15.2 ps and 3.0 ps
+fast        206.3 ps        194.9 ps        15.7 ps and 3.5 ps
 ==========  ==============  ==============  ==========================
 
 The top should balance to about 250 ps at the typical corner. The skew
 column gives the largest distance of a port-path register from its clock's
 mean, for ``core_clk`` and then ``reg_clk``; the bound is 35.45 ps. The
 figures are from the clock tree report of the routed layout at commit
-678f3e7 (``make clock-report``), read on the router's extraction, as the run
-record on the clock trees and the macro clock offset gives them. The macro
+a503487 (``make clock-report``), read on the router's extraction, as the run
+record on the clock trees and the macro clock offset gives them. The whole
+sign-off run on that layout read a mean arrival of 252.9 ps for
+``core_clk`` and 247.1 ps for ``reg_clk`` at the typical corner, and a port
+register skew of 17.8 ps at worst. The macro
 figures of that record rest on the macros' typical-only timing view.
 
 The block is one flat level with no hardened partition inside it, so its

@@ -1,7 +1,8 @@
 Clock trees and macro clock offset
 ==================================
 
-Commit 678f3e7, ``make gds clock-report`` at 8 threads.
+Commit a503487, ``make gds clock-report`` at 8 threads, the layout that the
+whole sign-off run passed.
 The figures are from ``build/flow/reports/6_final_clock_tree.rpt``, read on
 the extracted routed layout with the slow, typical and fast libraries. The
 macros have a typical view only, so every macro figure below rests on it.
@@ -25,9 +26,8 @@ aim gets BUFx12f stages at its pin, and a port-register group more than
 6 ps early at the slow corner gets BUFx4f stages in front of its clock
 gate, and a failing capture register's clock gate gets useful skew (see
 the record on ECO rounds). The first round padded 3 macros and 10 groups,
-the second 2 macros, 6 groups and one gate for skew, the third 1 macro and
-4 groups. The last pad of a bank macro joins its pair channel's fence, so
-that it stands beside the pin.
+the second 1 macro, 6 groups and one gate for skew, the third 1 macro and
+4 groups.
 
 Insertion delay and skew
 ------------------------
@@ -39,16 +39,16 @@ port-path register from that mean. The bound is 5% of the period, 35.45 ps.
 =========  ========  ===========  ==========  ==========  ============
 Clock      Corner    Latency ps   Min ps      Max ps      Port skew ps
 =========  ========  ===========  ==========  ==========  ============
-core_clk   slow      333.6        294.5       412.9       15.7
-core_clk   typical   251.8        219.2       319.4       15.4
-core_clk   fast      206.3        177.5       272.0       15.7
-reg_clk    slow      339.2        336.4       340.7       2.8
-reg_clk    typical   248.1        245.0       249.9       3.1
-reg_clk    fast      195.0        191.4       197.2       3.5
+core_clk   slow      333.6        294.3       412.4       15.7
+core_clk   typical   251.9        218.9       318.7       15.2
+core_clk   fast      206.3        177.3       271.3       15.7
+reg_clk    slow      339.1        336.4       340.8       2.7
+reg_clk    typical   248.1        245.0       249.7       3.0
+reg_clk    fast      194.9        191.4       197.1       3.5
 =========  ========  ===========  ==========  ==========  ============
 
-The two trees meet within 3.7 ps at the typical corner, where the insertion
-delay is about 250 ps. They part by 5.6 ps at the slow corner and 11.3 ps
+The two trees meet within 3.8 ps at the typical corner, where the insertion
+delay is about 250 ps. They part by 5.5 ps at the slow corner and 11.4 ps
 at the fast one, because the ``reg_clk``
 chain is mostly cell delay and ``core_clk`` mostly wire.
 
@@ -67,23 +67,31 @@ hold, 55 ps with the 10% derate of the typical-only view.
 =====================  ==========  ==========  ==========
 Macros                 Slow ps     Typical ps  Fast ps
 =====================  ==========  ==========  ==========
-Smallest offset        68.1        47.8        36.7
-Largest offset         108.6       82.7        69.5
+Smallest offset        68.6        48.3        37.3
+Largest offset         108.5       82.9        68.7
 =====================  ==========  ==========  ==========
 
 The taps are a level of the tree apart, 30 to 40 ps, so the offset lands
-between 37 and 70 ps at the fast corner. Where it is short, hold repair
+between 37 and 69 ps at the fast corner. Where it is short, hold repair
 buffers the macro inputs that miss. Pads can only add delay, so the short
 ones stay short.
 
 Clock slew
 ----------
 
-The worst clock-pin slew, macros included, is 52.7 ps at the slow corner,
-47.2 ps at the typical one (limit 60 ps) and 47.7 ps at the fast one. A
-first ECO with BUFx2 and then BUFx4f pads at the macros read 119.5 and
-74.1 ps at the typical corner on the three padded macro clock pins. Each
-macro clock pin loads 25 fF, so the macro pads are BUFx12f. Before the last
-pad joined the fence, pair 0's A bank read 61.4 ps (dc8795d). The whole
-sign-off run at a503487 counts the registers' clock pins only and read
-48.1 ps there.
+The worst clock-pin slew, macros included, is 67.2 ps at the slow corner,
+61.4 ps at the typical one and 58.5 ps at the fast one, all at the clock
+pin of pair 0's A bank. Its last clock pad, a BUFx12f, stands beyond the B
+bank, 49 um from the pin, because the pair logic between the banks is a
+fence that admits only its group's cells. The sign-off check counts the
+registers' clock pins only (aim 60 ps at the typical corner) and read
+48.1 ps; the macro pin's slew enters its timing through the macro's view,
+and that timing passed. A first ECO with BUFx2 and then BUFx4f pads at the
+macros read 119.5 and 74.1 ps at the typical corner on the three padded
+macro clock pins, so the macro pads are BUFx12f.
+
+Commit 678f3e7 put the last pad of a bank macro into its pair channel's
+group, and the worst pin then read 52.7, 47.2 and 47.7 ps, with setup at
++1.5 ps on the router's extraction. Its whole sign-off run passed 18 checks
+but could not end before the stop, so the change was taken back and stands
+as the next layout change.

@@ -65,10 +65,14 @@ a BUFx12f, stood at x = 83.8 um beyond the B bank, 49 um from the pin at
 x = 35.4 um, and drove 32.6 fF through that wire. The ECO inserts each pad at
 the macro's pin, but the pair logic between the banks is a fence that
 admits only its group's cells, so the legalizer placed the pad outside it.
-From 678f3e7 the last pad of a bank macro joins its pair channel's group and
-stands inside the fence beside the pin. The worst clock-pin slew then read
+At 678f3e7 the last pad of a bank macro joined its pair channel's group and
+stood inside the fence beside the pin. The worst clock-pin slew then read
 47.2 ps at the typical corner, 52.7 ps at the slow one and 47.7 ps at the
-fast one, and the setup ended at +1.5 ps.
+fast one, and the setup ended at +1.5 ps. The whole sign-off run on that
+layout passed 18 checks, slack, DRC and LVS among them, but could not end
+before the stop, and the run on the dc8795d layout had passed in full, so
+the change was taken back. The sign-off clock check counts the registers'
+clock pins only, where the dc8795d layout read 48.1 ps.
 
 Sign-off timing on the dc8795d layout
 -------------------------------------

@@ -83,9 +83,16 @@ Notes that the run printed, and what they leave open
 The layout of this run
 ----------------------
 
-The run judged the layout that the committed flow of a503487 builds. The
-ECO stage of that flow had read setup +0.1 ps and hold +7.2 ps on the
-router's extraction; sign-off's extraction read +5.7 and +7.5 ps. Commit
-678f3e7 then moved the last clock pad of a bank macro into its pair
-channel's fence (see the record on ECO rounds), which changes the layout;
-the next section gives the whole run on that layout where it has ended.
+The run judged the layout that the committed flow of a503487 builds, which
+is also the layout of the last commit: commit 678f3e7 moved the last clock
+pad of a bank macro into its pair channel's fence and was taken back (see
+the record on ECO rounds). The ECO stage had read setup +0.1 ps and hold
++7.2 ps on the router's extraction; sign-off's extraction read +5.7 and
++7.5 ps.
+
+The same command on the layout of 678f3e7, from a second checkout with its
+own build folder, had passed lock, size, design, structure, equiv, bench,
+coverage, crossings, gatesim, mutants, rtl, lvs, grid, drc, electrical,
+parasitics, slack and corners (setup +6.2 ps, hold +7.2 ps) when the session
+came to its end; placement, macros, power, ir, clocks, sdc, constrained,
+exceptions and routing had not ended, and it wrote no record.
