@@ -92,6 +92,6 @@ macro clock pins, so the macro pads are BUFx12f.
 
 Commit 678f3e7 put the last pad of a bank macro into its pair channel's
 group, and the worst pin then read 52.7, 47.2 and 47.7 ps, with setup at
-+1.5 ps on the router's extraction. Its whole sign-off run passed 18 checks
-but could not end before the stop, so the change was taken back and stands
-as the next layout change.
++1.5 ps on the router's extraction. Its whole sign-off run passed 22 checks
+and was stopped before placement, macros, power, ir and routing had ended,
+so the change was taken back and stands as the next layout change.

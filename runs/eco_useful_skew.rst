@@ -69,8 +69,8 @@ At 678f3e7 the last pad of a bank macro joined its pair channel's group and
 stood inside the fence beside the pin. The worst clock-pin slew then read
 47.2 ps at the typical corner, 52.7 ps at the slow one and 47.7 ps at the
 fast one, and the setup ended at +1.5 ps. The whole sign-off run on that
-layout passed 18 checks, slack, DRC and LVS among them, but could not end
-before the stop, and the run on the dc8795d layout had passed in full, so
+layout passed 22 checks, slack, clocks, DRC and LVS among them, and was
+stopped before the rest had ended, and the run on the dc8795d layout had passed in full, so
 the change was taken back. The sign-off clock check counts the registers'
 clock pins only, where the dc8795d layout read 48.1 ps.
 

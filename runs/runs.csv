@@ -20,4 +20,4 @@ route-5,dc8795d,rtl,ECO (router's extraction),0.1,0.0,7.7,0,0,,eco_useful_skew.r
 route-6,a503487,rtl,whole sign-off (PASS),5.7,0.0,7.5,0,0,15291,signoff_final.rst
 route-7,uncommitted tree,rtl,ECO (router's extraction),2.6,0.0,7.2,0,0,,eco_useful_skew.rst
 route-8,678f3e7,rtl,ECO (router's extraction),1.5,0.0,7.3,0,0,,eco_useful_skew.rst
-route-9,678f3e7,rtl,whole sign-off (cut short at 18 checks passed),6.2,0.0,7.2,0,0,,signoff_final.rst
+route-9,678f3e7,rtl,whole sign-off (stopped at 22 checks passed),6.2,0.0,7.2,0,0,,signoff_final.rst

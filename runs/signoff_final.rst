@@ -93,6 +93,7 @@ the record on ECO rounds). The ECO stage had read setup +0.1 ps and hold
 The same command on the layout of 678f3e7, from a second checkout with its
 own build folder, had passed lock, size, design, structure, equiv, bench,
 coverage, crossings, gatesim, mutants, rtl, lvs, grid, drc, electrical,
-parasitics, slack and corners (setup +6.2 ps, hold +7.2 ps) when the session
-came to its end; placement, macros, power, ir, clocks, sdc, constrained,
-exceptions and routing had not ended, and it wrote no record.
+parasitics, slack, corners, exceptions, clocks, constrained and sdc (setup
++6.2 ps, hold +7.2 ps) after 2 h 15 min, and was stopped to free the machine
+for CI; placement, macros, power, ir and routing had not ended, and it wrote
+no record.
