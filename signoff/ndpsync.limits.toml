@@ -77,3 +77,9 @@ max = 100
 [[goal]]
 figure = "bench_input_interval_cycles"
 max = 4
+
+# outline at RTL freeze: 55% starting utilization of the frozen netlist's cells and the macros,
+# a 383.13 x 273.51 um core at 1.4:1 inside a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 107700

@@ -74,13 +74,3 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers, and the tester holds both resets still while it shifts"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of every response is 0"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "the registers are 32-bit words at word addresses, so the two byte-address bits are not decoded"
