@@ -254,6 +254,14 @@ proc steer_macros {offset corner tolerance passes moves} {
                 }]
                 puts [format "macro clock %s, pass %d: early by %.1f ps, %d buffers" \
                     [$macro getName] $pass [expr {-$late}] [pad_clock $pins [expr {-$late}] $corner $::macro_clock_buffer]]
+                # The last buffer joins the pair channel's fence, so that it stands beside the macro's clock
+                # pin; outside the fence it landed beyond the other bank and its wire broke the clock slew aim.
+                if {[string match g_pair* [$macro getName]]} {
+                    set last [[[[$macro findITerm clk] getNet] getFirstOutput] getInst]
+                    if {[string match clock_pad* [$last getName]] && [$last getGroup] eq "NULL"} {
+                        [[block] findGroup pair_channel_[pair_index $macro]] addInst $last
+                    }
+                }
             }
             incr changed
         }
