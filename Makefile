@@ -82,9 +82,12 @@ clock-report: eco
 		--outputs $(BUILD)/reports/6_final_clock_tree.rpt -- $(PNR) flow/clock_report.tcl
 
 # The checks all run, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS takes --record or --release; SIGNOFF_JOBS the cores.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: gds clock-report
 	status=0; \
-	signoff run signoff/ndpsync.toml -j 4 || status=1; \
+	signoff run signoff/ndpsync.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) routed-checks || status=1; \
 	exit $$status
 
@@ -97,6 +100,7 @@ routed-checks:
 	python3 scripts/slvt_share.py $(ROUTED_DEF) || status=1; \
 	python3 scripts/check_pins.py $(ROUTED_DEF) flow/pin_order.txt || status=1; \
 	python3 scripts/check_floorplan.py $(ROUTED_DEF) flow/settings.tcl || status=1; \
+	python3 scripts/check_clock_slew.py $(BUILD)/reports/6_final_clock_tree.rpt || status=1; \
 	exit $$status
 
 handoff: gds

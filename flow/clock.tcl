@@ -43,16 +43,15 @@ proc clock_pins_of_group {group} {
     return $pins
 }
 
-# worst rising or falling slew at the clock pins of registers and macros
-proc clock_pin_slew {corner} {
+# worst rising or falling slew at one pin
+proc pin_slew {pin corner} {
     set worst 0.0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set text ""
-        with_output_to_variable text {report_slews -scenes $corner -digits 2 $pin}
-        foreach value [regexp -all -inline {\d+\.\d+} $text] { set worst [expr {max($worst, $value)}] }
-    }
+    set text ""
+    with_output_to_variable text {report_slews -scenes $corner -digits 2 $pin}
+    foreach value [regexp -all -inline {\d+\.\d+} $text] { set worst [expr {max($worst, $value)}] }
     return $worst
 }
+
 
 # registers on the paths of the functional ports, by clock
 proc port_register_pins {clock} {
@@ -89,7 +88,8 @@ proc report_clock_tree {file corners} {
         }
     }
     puts $out ""
-    puts $out [format "%-40s %-8s %10s %10s %10s" macro corner clock_ps flops_ps offset_ps]
+    puts $out [format "%-40s %-8s %10s %10s %10s %10s" macro corner clock_ps flops_ps offset_ps slew_ps]
+    foreach corner $corners { dict set macro_worst $corner 0.0 }
     foreach macro [concat [macros_of fakeram7_256x256] [macros_of fakeram7_128x64]] {
         set group [expr {[string match g_pair* [$macro getName]] ? [[block] findGroup pair_channel_[pair_index $macro]] : ""}]
         foreach corner $corners {
@@ -99,12 +99,19 @@ proc report_clock_tree {file corners} {
             } else {
                 set flops [mean_latency [register_clock_pins core_clk] $corner]
             }
-            puts $out [format "%-40s %-8s %10.1f %10.1f %10.1f" [$macro getName] $corner $clock $flops [expr {$flops - $clock}]]
+            set slew [pin_slew [iterm_pin [$macro findITerm clk]] $corner]
+            dict set macro_worst $corner [expr {max([dict get $macro_worst $corner], $slew)}]
+            puts $out [format "%-40s %-8s %10.1f %10.1f %10.1f %10.1f" [$macro getName] $corner $clock $flops \
+                [expr {$flops - $clock}] $slew]
         }
     }
     puts $out ""
     foreach corner $corners {
-        puts $out [format "worst clock pin slew at %s: %.1f ps" $corner [clock_pin_slew $corner]]
+        set registers 0.0
+        foreach pin [register_clock_pins core_clk] { set registers [expr {max($registers, [pin_slew $pin $corner])}] }
+        foreach pin [register_clock_pins reg_clk] { set registers [expr {max($registers, [pin_slew $pin $corner])}] }
+        puts $out [format "worst register clock pin slew at %s: %.1f ps" $corner $registers]
+        puts $out [format "worst macro clock pin slew at %s: %.1f ps" $corner [dict get $macro_worst $corner]]
     }
     close $out
 }
