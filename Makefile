@@ -15,7 +15,7 @@ HANDOFF := build/handoff
 
 .PHONY: synth units floorplan place equiv cts route eco gds signoff handoff early check-floorplan check-pins image \
 	clock-report ci check-routed equiv-rtl check-latency check-reset-x check-scan check-slvt check-route-length checks \
-	routed-checks
+	routed-checks handoff-check
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files; design.json lists them" >&2; exit 1; }
@@ -103,20 +103,45 @@ routed-checks:
 	python3 scripts/check_clock_slew.py $(BUILD)/reports/6_final_clock_tree.rpt || status=1; \
 	exit $$status
 
+# what the top's owner receives, and all that the folder keeps
+HANDOFF_FILES := ndpsync.odb ndpsync.def ndpsync.gds ndpsync.lef ndpsync_slow.lib ndpsync_typical.lib \
+	ndpsync_fast.lib ndpsync.v ndpsync.spef pin_order.txt ndpsync_func.sdc ndpsync_shift.sdc
+
 handoff: gds
-	$(STAGE) 7_handoff --fail-on '$(PNR_FATAL)' \
+	rm -rf $(filter-out $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)),$(wildcard $(HANDOFF)/*))
+	HANDOFF_MODE=func $(STAGE) 7_handoff --fail-on '$(PNR_FATAL)' \
 		--inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FLOW_COMMON) flow/handoff.tcl \
-		--outputs $(HANDOFF)/ndpsync.lef $(HANDOFF)/ndpsync.sdc -- $(PNR) flow/handoff.tcl
+		--outputs $(HANDOFF)/ndpsync.lef $(HANDOFF)/ndpsync_func.sdc $(BUILD)/ndpsync_model.sdc \
+		-- $(PNR) flow/handoff.tcl
+	HANDOFF_MODE=shift $(STAGE) 7_handoff_shift --fail-on '$(PNR_FATAL)' \
+		--inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FLOW_COMMON) constraints/shift.sdc flow/handoff.tcl \
+		--outputs $(HANDOFF)/ndpsync_shift.sdc -- $(PNR) flow/handoff.tcl
 	for corner in slow typical fast; do \
 		HANDOFF_CORNER=$$corner $(STAGE) 7_handoff_$$corner --fail-on '$(PNR_FATAL)' \
-			--inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF)/ndpsync.sdc $(FLOW_COMMON) \
+			--inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/ndpsync_model.sdc $(FLOW_COMMON) \
 			flow/handoff_timing.tcl --outputs $(HANDOFF)/ndpsync_$$corner.lib \
 			-- $(PNR) flow/handoff_timing.tcl || exit 1; \
 	done
+	cp $(BUILD)/6_final.odb $(HANDOFF)/ndpsync.odb
+	cp $(ROUTED_DEF) $(HANDOFF)/ndpsync.def
 	cp $(BUILD)/6_final.gds $(HANDOFF)/ndpsync.gds
 	cp $(FINAL_NETLIST) $(HANDOFF)/ndpsync.v
 	cp $(BUILD)/6_final.spef $(HANDOFF)/ndpsync.spef
 	cp flow/pin_order.txt $(HANDOFF)/
+
+HANDOFF_CHECK := $(BUILD)/handoff_check
+
+handoff-check: handoff
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	status=0; \
+	for view in abstract def odb slow typical fast; do \
+		HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF) HANDOFF_DUMP=$(HANDOFF_CHECK)/$$view.txt \
+			$(PNR) flow/handoff_check.tcl > $(HANDOFF_CHECK)/$$view.log 2>&1 \
+			|| { echo "handoff-check: the router stopped on the $$view view"; status=1; }; \
+	done; \
+	python3 scripts/handoff_compare.py --handoff $(HANDOFF) --routed $(BUILD) --dumps $(HANDOFF_CHECK) || status=1; \
+	exit $$status
 
 early:
 	@test -f $(PLACED_DEF) || { echo "early: $(PLACED_DEF) is not built, run make place" >&2; exit 1; }
@@ -159,3 +184,4 @@ ci:
 	$(MAKE) equiv-rtl
 	$(MAKE) early
 	$(MAKE) checks
+
