@@ -402,6 +402,21 @@ root with their rising edges aligned at the block's pins, so paths between
 the two domains are synchronous and timed, with no synchronizers. Both trees
 are built to the same insertion delay, which the integration notes publish.
 
+The insertion delay of ``core_clk`` is about 250 ps at the typical corner
+(334 ps slow, 206 ps fast). Its clock pin is on the west edge, and the tree
+reaches 11,700 registers, 74 clock gates and 18 macros across the 383 um
+core, through six to eight buffer levels above each clock gate or leaf and
+one to three below. A gated branch adds the gate and its own buffer, 60 to
+80 ps at the slow corner, which the tree builder balances against the
+ungated leaves only coarsely, so the latest registers (the capture and
+address registers of the pair channels) arrive up to 80 ps after the mean.
+``reg_clk`` drives the 124 registers of the register interface, a far
+smaller tree, and gets a chain of 12 buffers at its pin so that its mean
+arrival matches that of ``core_clk`` and the two related clocks stay
+aligned at the registers. The macros take their clock 37 to 70 ps ahead of
+their channel flops at the fast corner, where their 50 ps input hold binds,
+and hold repair buffers the macro inputs that still miss.
+
 Every register group with an enable is clocked through the clock-gate wrapper,
 an integrated clock gate whose test enable is ``scan_en``.
 
@@ -500,7 +515,9 @@ The die is a rectangle at 1.4:1 whose core is sized for 55% utilization with
 the macros counted. With 12,249 um2 of standard cells at the first
 synthesis and 45,410 um2 of macros (16 x 33.25 x 84 um and 2 x 16.72 x
 21.6 um), the core is (12,249 + 45,410) / 0.55 = 104,835 um2, which gives
-383.13 x 273.51 um, with a margin of 2.16 um to the die edge.
+383.13 x 273.51 um on the placement grid, with a margin of 2.16 um to the
+die edge. The die is then 387.45 x 277.83 um, or 107,645 um2, which the
+limits hold to at most 107,700 um2 as the outline of the frozen netlist.
 
 The symbol banks stand in two rows of four pairs along the south edge. In
 each pair the A macro is mirrored (MY), so that the pin edges of both macros
