@@ -15,7 +15,7 @@ HANDOFF := build/handoff
 
 .PHONY: synth units floorplan place equiv cts route eco gds signoff handoff early check-floorplan check-pins image \
 	clock-report ci check-routed equiv-rtl check-latency check-reset-x check-scan check-slvt check-route-length checks \
-	routed-checks handoff-check
+	routed-checks handoff-check scan-hops clock-branches
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files; design.json lists them" >&2; exit 1; }
@@ -185,3 +185,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 
+# clock branches and scan hops of the routed layout, for the run records
+scan-hops:
+	$(PNR) flow/report_scan_hops.tcl
+
+clock-branches:
+	$(PNR) flow/report_clock_branches.tcl
