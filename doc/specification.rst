@@ -405,9 +405,9 @@ are built to the same insertion delay, which the integration notes publish.
 The insertion delay of ``core_clk`` is about 250 ps at the typical corner
 (334 ps slow, 206 ps fast). Its clock pin is on the west edge, and the tree
 reaches 11,700 registers, 74 clock gates and 18 macros across the 383 um
-core, through six to eight buffer levels above each clock gate or leaf and
-one to three below. A gated branch adds the gate and its own buffer, 60 to
-80 ps at the slow corner, which the tree builder balances against the
+core, through four to eight buffer levels above each clock gate or leaf
+and one to three below. A gated branch adds the gate and its own buffer,
+75 to 87 ps at the slow corner, which the tree builder balances against the
 ungated leaves only coarsely, so the latest registers (the capture and
 address registers of the pair channels) arrive up to 80 ps after the mean.
 ``reg_clk`` drives the 124 registers of the register interface, a far
@@ -507,6 +507,29 @@ about 58,000 cells. Both meet the throughput and drain bounds (the pass
 takes 4,000 cycles at LANES = 1 against the bound of 4,096), and LANES = 2
 comes nearer the planned 83,000 cells. The cell count of each unit is kept
 in the run records.
+
+The layout adds cells at every stage. On the signed-off layout (commit
+854c73d) the classes are:
+
+===================================  ==========  ==========  ==========
+Class                                Synthesis   Placement   Final
+===================================  ==========  ==========  ==========
+logic                                78,920      74,714      71,236
+flops and clock gates                11,896      11,896      11,896
+scan-enable tree and scan ports      0           574         574
+port buffers                         0           784         784
+placement repair buffers             0           328         321
+clock-tree buffers and pads          0           0           787
+hold buffers, scan inputs            0           0           4,081
+hold buffers, functional inputs      0           0           3,557
+setup repair                         0           9,245       18,318
+total, taps and macros aside         90,816      97,541      111,554
+===================================  ==========  ==========  ==========
+
+Setup repair on the global routes adds 8,441 cells, and hold buffers on
+scan hops between clock branches 3,412. Stitching each chain again branch
+by branch after the tree removed 3,665 scan hold buffers in a trial, and is
+the next layout change.
 
 Floorplan
 ---------
