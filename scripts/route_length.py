@@ -304,7 +304,8 @@ def main():
                 bank_worst = (found[0], pin, found[1])
         if bank_worst:
             length, pin, path = bank_worst
-            print(f"{bank:40s} {pin:12s} {length:7.1f} um over {len(path)} nets")
+            print(f"{bank:40s} {pin:12s} {length:7.1f} um over {len(path)} nets: "
+                  + ", ".join(f"{net} {net_length(net) or 0.0:.1f}" for net in path))
             if worst is None or length > worst[0]:
                 worst = (length, bank, pin, path)
 
