@@ -528,8 +528,8 @@ total, taps and macros aside         90,816      97,541      111,554
 
 Setup repair on the global routes adds 8,441 cells, and hold buffers on
 scan hops between clock branches 3,412. Stitching each chain again branch
-by branch after the tree removed 3,665 scan hold buffers in a trial, and is
-the next layout change.
+by branch after the tree removed 3,631 scan hold buffers and 4,502 cells in
+a trial, and is the next layout change.
 
 Floorplan
 ---------

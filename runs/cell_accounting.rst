@@ -65,35 +65,44 @@ captures no later than it launches apart from the skew inside one branch.
 That change (``restitch_by_branch`` after the tree in the clock-tree stage)
 was run to the routed layout at 8 threads, on 854c73d with the change
 uncommitted. Each chain took 7 to 32 branches, and 81 repair buffers on
-old hops were left without loads and removed.
+old hops were left without loads and removed. The first trial stitched
+every chain latest branch first. Its chains then began in the latest
+branch and ended in the earliest, and the first and last flop of a chain
+count as port registers (behind ``scan_in`` and ``scan_out``), both in the
+flow's port-register steering and in the sign-off command's port-skew
+check. The steering moved and padded whole branches for them, the
+port-register skew rose to 65.9 ps and the last ECO round ended at -5.1 ps.
+A second trial that left the scan inputs out of the flow's port registers
+read +7.9 ps, but the sign-off command counts those registers, so it was
+dropped. The third trial puts the two branches nearest the clock's mean
+first and last in each chain.
 
-===========================================  ==========  ==============
-Figure (routed, extracted)                   854c73d     Stitched again
-                                                         by branch
-===========================================  ==========  ==============
-Hops between branches                        1,967       278
-Hold buffers, scan inputs                    4,081       416
-Hold buffers, functional inputs              3,557       3,852
-Setup repair                                 18,318      18,238
-Placed cells, taps and macros aside          111,554     107,764
-Scan hop length, launch to capture cell      26,083 um   42,657 um
-Routed wire                                  941,392 um  962,008 um
-Setup WNS at the router, last round          +1.5 ps     -5.1 ps
-Hold WNS at the router                       +7.3 ps     +6.6 ps
-Port-register skew, slow corner              15.7 ps     65.9 ps
-===========================================  ==========  ==============
+=============================================  ==========  ==========  ==========
+Figure (routed, extracted)                     854c73d     First       Third
+                                                           trial       trial
+=============================================  ==========  ==========  ==========
+Hops between branches                          1,967       278         282
+Hold buffers on scan hops                      4,175       419         450
+Hold buffers, scan inputs                      4,081       416         450
+Hold buffers, functional inputs                3,557       3,852       3,326
+Setup repair                                   18,318      18,238      16,117
+Placed cells, taps and macros aside            111,554     107,764     107,052
+Routed wire, um                                941,392     962,008     958,945
+Setup WNS at the router, last round, ps        +1.5        -5.1        +3.8
+Hold WNS at the router, ps                     +7.3        +6.6        +7.0
+Port-register skew, slow corner, ps            15.7        65.9        27.9
+core_clk mean and spread, slow corner, ps      333.6, 118  331.0, 143  321.8, 115
+reg_clk mean, slow corner, ps                  339.2       339.2       339.0
+=============================================  ==========  ==========  ==========
 
-The scan hold buffers fell by 3,665 and the block by 3,790 cells, for 2% more
-wire. The change was not carried into the signed-off layout, for one
-reason found in this run and one of time. Chains now start in the latest
-branch and end in the earliest, and the flow's port-register steering
-counts the registers behind ``scan_in`` and ``scan_out`` as port registers
-(the sign-off command does not, since ``scan_en`` is 0 in the func mode),
-so it padded and moved whole branches for them. That distorted the
-port-register skew to 65.9 ps and left the last ECO round at -5.1 ps, after
-+9.0 ps in the round before. The port-register set of the flow must leave
-out the scan ports before the change can be kept, and each layout change
-needs a whole sign-off run of its own.
+The third trial removes 3,631 scan hold buffers and 4,502 cells for 1.9%
+more wire, and met setup and hold at the router. Its port-register skew
+(27.9 ps in the flow's count) is within the 35.45 ps bound, and the
+``core_clk`` mean moved 12 ps earlier, which leaves ``reg_clk`` 17 ps later
+at the slow corner and 5 ps at the typical one. It is the next layout
+change. It was not carried into this release, because every layout change
+needs a whole sign-off run of its own and the release run must judge the
+layout that the record run signed off.
 
 Other classes
 -------------
