@@ -21,3 +21,9 @@ route-6,a503487,rtl,whole sign-off (PASS),5.7,0.0,7.5,0,0,15291,signoff_final.rs
 route-7,uncommitted tree,rtl,ECO (router's extraction),2.6,0.0,7.2,0,0,,eco_useful_skew.rst
 route-8,678f3e7,rtl,ECO (router's extraction),1.5,0.0,7.3,0,0,,eco_useful_skew.rst
 route-9,678f3e7,rtl,whole sign-off (stopped at 22 checks passed),6.2,0.0,7.2,0,0,,signoff_final.rst
+route-10,854c73d,rtl,ECO (router's extraction),1.5,0.0,7.3,0,0,,clock_tree_branches.rst
+route-11,854c73d + late branches moved up (uncommitted),rtl,ECO (router's extraction),8.1,0.0,6.9,0,0,,clock_tree_branches.rst
+route-12,854c73d + scan restitch first trial (uncommitted),rtl,ECO (router's extraction),-5.1,,6.6,0,0,,cell_accounting.rst
+route-13,854c73d + scan restitch second trial (uncommitted),rtl,ECO (router's extraction),7.9,0.0,7.4,0,0,,cell_accounting.rst
+route-14,14169da (branch trial/scan-restitch),rtl,ECO (router's extraction),3.8,0.0,7.0,0,0,,cell_accounting.rst
+route-15,854c73d,rtl,whole sign-off from a clean clone (PASS),6.2,0.0,7.2,0,0,15360,signoff_final.rst
