@@ -4,7 +4,9 @@ ndpsync design review
 The plan was reviewed against the requirements alone, before any design
 work, by working concrete cases through it. A second review of the plan
 added three cases (R11 to R13) and found two of the first review's faults
-(R1 and R7) still in the plan's memories table. Each row gives the failing case, its
+(R1 and R7) still in the plan's memories table. A reading of the layout
+records after the first whole sign-off pass added R14 to R21, which concern
+the layout and its records rather than the plan. Each row gives the failing case, its
 severity, the change made to the plan, and the run or script that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -144,3 +146,65 @@ Bench runs are named by their ``+test`` argument.
        gating as a timed path.
      - ``core_reset`` and ``reg_reset``: assertions between clock edges;
        sign-off timing of the reset fan-out
+   * - R14
+     - The last clock pad of pair 0's A bank stood 49 um outside its pair
+       fence, and the macro's clock pin read 61.4 ps of slew at the typical
+       corner, over the 60 ps that register clock pins are held to. The
+       sign-off clock check counts register pins only.
+     - moderate
+     - The pad joins the pair channel's group (616f1ae). The clock-tree
+       report gives every macro pin's slew at every corner.
+     - ``check_clock_slew`` in ``make signoff``: 37.1 ps worst macro pin and
+       47.2 ps worst register pin at typical on 854c73d
+   * - R15
+     - ``core_clk`` registers spread over 118 ps at the slow corner against
+       the tree builder's 50 ps bound, the pair channels' gated groups
+       latest, with the gate and its buffer on top of a full branch.
+     - moderate
+     - One attempt (late branches moved up the tree) widened the spread to
+       169 ps and was not kept. A planned trunk into the pair channels is
+       left for a later change.
+     - ``make clock-branches``; the run record on late clock branches
+   * - R16
+     - 3,412 of the 4,175 hold buffers on scan hops sat on the 1,967 hops
+       between clock branches, because the chains are stitched by location
+       before the tree exists.
+     - minor
+     - Stitching each chain again branch by branch after the tree, with the
+       branches nearest the mean at the chain's ends, cut them to 450 and
+       the block by 4,502 cells in a trial (+3.8 ps at the router). It is
+       the next layout change, not carried into this release.
+     - ``make scan-hops``; the run record on cell accounting
+   * - R17
+     - The records gave 104 of the 117 mW as macro power, which the assumed
+       2.0 and 0.6 mW per macro (33.2 mW) cannot give, with no account of
+       the rest.
+     - minor
+     - The records quote the sign-off power report's parts. Each macro
+       counts its Liberty power plus the assumed power, and the drop
+       analysis uses that sum.
+     - the whole run's power figures in the sign-off record
+   * - R18
+     - The DRC deck ran on 219 of the die's 1,092 windows, and the rest
+       were not checked.
+     - moderate
+     - Further draws of windows by seed on the final layout.
+     - ``signoff run --only drc --seed N`` for N = 1 to 4, in the DRC record
+   * - R19
+     - The M8 record described straps over the rows and macros that the
+       committed grid script no longer builds.
+     - minor
+     - The record states the committed grid and why M8 stays empty.
+     - the M8 record; the specification's power-grid section
+   * - R20
+     - The sign-off configuration listed the two ``[[allow]]`` entries twice.
+     - minor
+     - The second copy is removed.
+     - the structure check of the whole run
+   * - R21
+     - The limits held no outline, so a larger die would have passed.
+     - moderate
+     - The limits hold the die area to at most 107,700 um2, and the
+       specification's floorplan section derives 107,645 um2.
+     - the goals check of the whole run
+

@@ -1,73 +1,199 @@
 ndpsync integration notes
 =========================
 
-Clock insertion delay
----------------------
+ndpsync is handed over as one flat hard macro of 387.45 x 277.83 um with
+18 SRAM macros inside, routed on M1 to M7 with its supply pins on M9. It has
+no hardened partition inside, so its sign-off timing is already flat and
+the top times it from the views listed at the end. The figures below are
+from the layout that commit 854c73d builds, the layout of the whole
+sign-off run named in the README.
 
-Both clock trees are built to one insertion delay, so that the top delivers
-``core_clk`` and ``reg_clk`` with their rising edges aligned at the block's
-pins and the neighbour's port registers are balanced to the block's. The
-delay is the mean clock arrival at the block's registers, macros and clock
-gates left out, which is also what the port budgets count from.
+Clocks
+------
 
-==========  ==============  ==============  ==========================
-Corner      ``core_clk``    ``reg_clk``     Port register skew
-==========  ==============  ==============  ==========================
-slow        333.6 ps        339.1 ps        15.7 ps and 2.7 ps
-typical     251.9 ps        248.1 ps        15.2 ps and 3.0 ps
-fast        206.3 ps        194.9 ps        15.7 ps and 3.5 ps
-==========  ==============  ==============  ==========================
+``core_clk`` (709 ps) and ``reg_clk`` (1,418 ps) must come from one root
+with their rising edges aligned at the block's pins, because paths between
+the two domains are timed as synchronous. Both trees inside the block are
+built to one insertion delay, the mean clock arrival at the registers
+(macros and clock gates left out), which is also what the port budgets
+count from.
 
-The top should balance to about 250 ps at the typical corner. The skew
-column gives the largest distance of a port-path register from its clock's
-mean, for ``core_clk`` and then ``reg_clk``; the bound is 35.45 ps. The
-figures are from the clock tree report of the routed layout at commit
-a503487 (``make clock-report``), read on the router's extraction, as the run
-record on the clock trees and the macro clock offset gives them. The whole
-sign-off run on that layout read a mean arrival of 252.9 ps for
-``core_clk`` and 247.1 ps for ``reg_clk`` at the typical corner, and a port
-register skew of 17.8 ps at worst. The macro
-figures of that record rest on the macros' typical-only timing view.
+==========  ==============  ==============  ==================  ==================
+Corner      ``core_clk``    ``reg_clk``     Port-register skew  Port-register skew
+            mean arrival    mean arrival    ``core_clk``        ``reg_clk``
+==========  ==============  ==============  ==================  ==================
+slow        334.5 ps        337.6 ps        14.7 ps             3.0 ps
+typical     253.0 ps        247.2 ps        14.2 ps             3.2 ps
+fast        207.6 ps        194.4 ps        17.7 ps             3.6 ps
+==========  ==============  ==============  ==================  ==================
 
-The block is one flat level with no hardened partition inside it, so its
-sign-off timing is already flat and no hierarchical timing check applies
-inside it. The top times the block from the hand-off views below.
+The figures are the sign-off command's, read on its own extraction in the
+whole run of 854c73d. The top's tree must reach the block's two clock pins
+at the same time. The top's registers that talk to the block should be
+clocked about 253 ps after those pins at the typical corner, the block's
+insertion delay, so that they meet the block's port registers on one edge.
+The port-register skew is the largest distance of a port-path register from its
+clock's mean, against a bound of 5% of each clock's period (35.45 ps and
+70.9 ps).
 
 Port timing
 -----------
 
-The block meets the budgets of the interface document counted from the mean
-clock arrival above. Every input, the clocks included, is assumed driven by
-a BUFx4_ASAP7_75t_L and every output loaded with 5 fF. The asynchronous
-resets ``core_rst_n`` and ``reg_rst_n`` need no relation to a clock edge;
-their wires inside the block are bounded by one period of their clock.
+Every budget is counted from the mean clock arrival above, as a delay
+outside the block after the clock edge. The interface document gives the
+protocols. Every input, the clocks included, is assumed driven by a
+BUFx4_ASAP7_75t_L and every output loaded with 5 fF.
+
+=====================  ========================================  ==========  ============  =============
+Interface              Ports                                     Clock       Input max ps  Output max ps
+=====================  ========================================  ==========  ============  =============
+FFT stream             ``s_fft_*``                               core_clk    300           320
+estimate stream        ``m_est_*``                               core_clk    320           285
+register interface     ``s_axil_*``, ``irq``                     reg_clk     700           700
+scan, func mode        ``scan_in[0:14]``, ``scan_out[0:14]``     core_clk    142           142
+scan, func mode        ``scan_in[15]``, ``scan_out[15]``         reg_clk     284           284
+every port, shift      all                                       both        1,000         1,000
+=====================  ========================================  ==========  ============  =============
+
+Every minimum is 0 ps. The asynchronous resets ``core_rst_n`` and
+``reg_rst_n`` need no relation to a clock edge. Their wires inside the block
+are bounded by one period of their own clock (709 and 1,418 ps), and their
+release is taken by the synchronizers. In the func mode ``scan_en`` and
+``scan_mode`` must be held at 0.
 
 Pins
 ----
 
-The north edge carries the FFT stream group west of the estimate stream group
-on M5, in the order of the pin-order file handed over with the views. The
-west edge carries the clocks, resets, AXI4-Lite, ``irq`` and the scan ports
-on M4. The supply pins are the M9 straps, VDD and VSS alternating at a pitch
-of 5.4 um, and the top's grid must feed them on M9.
+==========  =====  ======  ==============================================================
+Edge        Layer  Pins    Ports
+==========  =====  ======  ==============================================================
+north       M5     155     FFT stream, 14.2 to 95.5 um from the west corner
+north       M5     526     estimate stream, 96.1 to 373.3 um
+west        M4     145     clocks, resets, AXI4-Lite, ``irq``, ``scan_*``, 175.5 to 265.3 um
+whole die   M9     2       VDD and VSS straps, 1.6 um wide, alternating at 5.4 um
+==========  =====  ======  ==============================================================
+
+The north edge follows the pin-order file handed over with the views, which
+is the baseband partition's order. Positions on the west edge count upward
+from the south corner.
+
+Supply and static drop
+----------------------
+
+The supply pins are the M9 straps, which run the full height of the die.
+The top's grid must join every strap on M9. With ideal supplies at every
+M9 strap, the sign-off command reads a static drop of 1.12% of VDD and
+1.05% of VSS inside the block at the workload's power. The top's grid may
+therefore take up to 0.88% on VDD and 0.95% on VSS before the block's
+pins, to stay within 2% per rail.
+
+Power
+-----
+
+=============================================  ==========
+Part                                           Power mW
+=============================================  ==========
+SRAM macros, 18 (Liberty power and assumed)    103.74
+registers (sequential)                         5.60
+clock tree (buffers and clock gates)           4.72
+logic (combinational)                          2.97
+total                                          117.04
+=============================================  ==========
+
+Power is the sign-off command's in the whole run of 854c73d, at the
+typical corner in the func mode,
+with activity from the workload simulation (two lanes, every bandwidth,
+core_clk at 709 ps). The activity comes from a run without cell delays,
+so glitch power is left out. Each SRAM macro counts its own Liberty power
+plus an assumed 2.0 mW for each 256x256 and 0.6 mW for each 128x64 macro,
+because the macros' views state no array power. The drop analysis uses the
+same total for each macro.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer and two more flops in its own
+domain, so the top may assert and release either reset with no relation to
+the clocks. The clock of the domain must run while its reset is asserted.
+
+=========================  ==================================================================
+Event                      Seen at the ports, counted in edges of the domain's own clock
+=========================  ==================================================================
+``core_rst_n`` asserted    ``s_fft_tready`` and ``m_est_tvalid`` fall after the second edge,
+                           and the core logic resets on the third. The NDP in progress is
+                           dropped, and the registers keep their values.
+``core_rst_n`` released    the core runs from the fifth edge and takes its first beat on the
+                           sixth at the earliest
+``reg_rst_n`` asserted     the AXI4-Lite ready and valid outputs and ``irq`` fall after the
+                           second edge, and the registers reset on the third. The core
+                           finishes its NDP.
+``reg_rst_n`` released     the slave takes its first transaction on the sixth edge at the
+                           earliest
+=========================  ==================================================================
+
+A reset must therefore be held for at least three edges of its clock. At
+power-up both may be asserted together and released in either order.
+STATUS.CORE_RESET reads 1 from a register reset until the synchronized core
+reset state has been seen.
 
 Scan
 ----
 
-There are 16 chains. Chains 0 to 14 are on ``core_clk`` and chain 15 is on
-``reg_clk``; chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. In shift
-mode both clocks run at 5.0 ns with ``scan_en`` and ``scan_mode`` at 1, and
-``scan_mode`` bypasses the reset synchronizers.
+============  ==========  =========  ====================================
+Chains        Clock       Flops      Ports
+============  ==========  =========  ====================================
+0 to 13       core_clk    780 each   ``scan_in[k]`` to ``scan_out[k]``
+14            core_clk    774        ``scan_in[14]`` to ``scan_out[14]``
+15            reg_clk     124        ``scan_in[15]`` to ``scan_out[15]``
+============  ==========  =========  ====================================
+
+In the shift mode both clocks run at 5.0 ns with ``scan_en`` and
+``scan_mode`` at 1, and ``scan_mode`` bypasses the reset synchronizers,
+whose four flops are not scanned. Each hop goes from QN to the next scan
+input, so the data is inverted at every flop. Every chain has an even
+number of flops and does not invert from end to end. The chain order is
+given by the final netlist.
+
+Macros
+------
+
+The 16 symbol banks (fakeram7_256x256) and the two tables
+(fakeram7_128x64) have typical-corner timing views only. The block's
+sign-off timed them at the slow and fast corners with a 10% derate on that
+view, so every path through a macro is an estimate, and the macros' power
+is the assumption given above. The top's sign-off must take the same
+views, and the block's figures through the macros hold only as far as
+those views do.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, a Liberty view for each
-corner (slow, typical, fast), one SPEF, the final netlist, the SDC and the
-pin-order file. Each Liberty view is written in a session of its own, from an
-SDC without the driving cells, so that the fast view carries fast clock-to-
-output delays: on the final layout ``m_est_tvalid`` rises 418 ps after the
-clock at the slow corner, 316 ps at the typical one and 259 ps at the fast
-one, at the smallest load of each table. The SPEF is the router's extraction
-with the platform's one set of wire rules, which serves every corner; the
-sign-off command extracts each corner on its own.
+``make handoff`` writes, from committed files, into ``build/handoff``:
+
+=======================  ==================================================
+File                     Contents
+=======================  ==================================================
+``ndpsync.odb``          routed database
+``ndpsync.def``          routed layout
+``ndpsync.gds``          layout, with the cells' and macros' drawn layers
+``ndpsync.lef``          abstract, every used layer blocked over the die
+``ndpsync_slow.lib``     timing model, slow corner (SS, 0.63 V, 100 C)
+``ndpsync_typical.lib``  timing model, typical corner
+``ndpsync_fast.lib``     timing model, fast corner
+``ndpsync.v``            final netlist
+``ndpsync.spef``         extraction; one set of wire rules serves every corner
+``pin_order.txt``        pin order
+``ndpsync_func.sdc``     func mode, port budgets against register clock pins
+``ndpsync_shift.sdc``    shift mode, the same
+=======================  ==================================================
+
+Each Liberty view is written in a session of its own from the func SDC
+without the driving cells, so that the fast view carries fast
+clock-to-output delays and no clock arc counts a driver. Its cell area is
+the die area. The SDCs name register clock pins of the final netlist as
+reference pins, so a top that times the block flat applies them as written,
+and a top that times the Liberty views takes the arcs instead.
+``make handoff-check`` opens the abstract, the DEF, the database and each
+Liberty view in the router and compares die, pins, layers, sides and the
+arcs of every port; the run record on the hand-off views gives the result.
