@@ -73,3 +73,16 @@ which no control output is unknown after reset (RTL and placed netlist), a
 scan shift through every chain of the placed netlist, the SLVT share of
 placed cells, the pin order and the floorplan. Each was seen to fail on a bad
 input.
+
+Three more run on the routed layout. The clock-slew check holds every
+register and macro clock pin to 60 ps at the typical corner, from the clock
+tree report, because the sign-off clock check counts register pins only.
+It failed on ``tests/cases/clock_tree_slew_bad.rpt``, which holds pair 0's
+A bank at the 61.4 ps that a503487 measured, and on the report of a503487
+itself, which has no slew column. The pin check also requires the
+FFT stream group to lie west of the estimate stream group, and failed on a
+copy of the pin-order file with ``m_est_tvalid`` first. The hand-off check
+compares the LEF abstract and the Liberty views with the routed layout and
+failed on a copy with one pin moved and one renamed (see the run record on
+the hand-off views). ``scripts/drc_windows.py``, which counts the DRC
+windows that several runs covered, stops on a marker line it cannot read.
