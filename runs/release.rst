@@ -1,29 +1,92 @@
 Release run of 1.0
 ==================
 
-After the record run of 854c73d had written ``runs/signoff.csv`` (commit
-068a303), its clean clone was brought to commit 7d06f8b, which changes no
-file that the layout is built from, and ran::
+Run release-2. A clean clone of main at commit 71a16a7, with an empty
+build folder, then::
 
    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
 
-Every flow stage was kept by its content stamps, so the run judged the
-layout of the record run, and ``signoff run signoff/ndpsync.toml -j 12
---release`` started at 00:03. A release run compares its figures with the
-record and fails on anything open, and ``signoff/pending`` is empty.
+which built the flow from synthesis to GDS at 8 threads (17 min), ran
+``signoff run signoff/ndpsync.toml -j 12 --release`` (2 h 20 min, alone
+on the machine) and every script of ``make routed-checks``. ``make``
+exited 0 after 2 h 36 min. Commit 71a16a7 changes no file that the layout
+is built from since 854c73d, the commit that the record run signed off,
+and ``signoff/pending`` is empty.
 
-When this record was written, 2 h 7 min into the run, 21 checks had passed
-and none had failed::
+The layout is the record run's. The fresh build's routed DEF, final
+netlist and SPEF are byte for byte those of the record run's build, and
+its GDS differs only in the dates of the library and structure headers
+(27,751,446 records compared). The sign-off command's input list differs
+from the record run's in the GDS's digest alone.
 
-   PASS  lock, size, design, structure, equiv, bench, coverage, crossings,
-         rtl, gatesim, mutants, grid, placement, power, lvs, macros, drc,
-         electrical, parasitics, slack, corners
-   N/A   rebuilt, frozen, antenna
+The sign-off command's last line read::
 
-The sign-off audits of the timing (exceptions, clocks, constrained, sdc),
-the static drop, the routing check and the comparison with the record had
-not ended, and the run had printed no verdict. In the record run those
-checks took another 90 minutes after the corners check, so the run could not
-end within the session, and its end, with the session's, stopped it.
-Release 1.0 is therefore not signed off by a release run. The next step is
-the same command, alone on the machine, on a clean clone of main.
+   SIGNOFF PASS ndpsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release run allows nothing open and compares its figures with the record
+in ``runs/signoff.csv``. Against the record run it adds two checks,
+``goals`` and ``record``; ``record`` was not applicable there, because that
+run wrote the record.
+
+Excerpts
+--------
+
+The record comparison and the goals::
+
+   pass listed : 0 figures are not in runs/signoff.csv (--record writes them)
+   pass measured : 0 recorded figures were not measured
+   pass setup_slack_ns : 0.006192, recorded as 0.006192 (within 0.0142)
+   pass hold_slack_ns : 0.007231, recorded as 0.007231 (within 0.0142)
+   pass power_mw : 117.04, recorded as 117.04 (within 2.34)
+   pass wire_length_um : 9.4139e+05, recorded as 9.4139e+05 (within 1.88e+04)
+   pass die_area_um2 : 1.0765e+05 (at most 1.077e+05)
+   pass drain_excess_cycles : -41 (at most 100)
+   pass pass_row_cycles : 4000 (at most 4096)
+
+All 21 items of ``record`` and all 6 of ``goals`` passed.
+
+Timing and clocks, the worst item of each kind::
+
+   pass setup/func/SS : 0.006192 ns (at least 0), u_backend.g_lane[1].u_unmap.g_part[0].g_stream[1].value[1]$_DFF_P_/QN to u_backend.g_lane[1].g_stream[1].u_rotator.real_real[22]$_DFF_P_/D
+   pass hold/func/FF : 0.007231 ns (at least 0), u_backend.g_lane[0].g_stream[2].u_rotator.imag_imag[13]$_DFF_P_/QN to u_backend.g_lane[0].g_stream[2].u_rotator.imag_imag[23]$_DFF_P_/SI
+   pass setup/shift/SS : 3.6139 ns (at least 0), s_fft_tvalid to u_correlator.beat_index[8]$_DFFE_PP_/D
+   pass port_skew/func/FF/core_clk : 0.017661 ns (at most 0.03545), g_pair[0].u_channel.capture_data[3]$_DFF_P_/CLK at 0.2253, mean 0.2076; 0 of 745 port registers over
+   pass slew/func/TT : 48.066 ps (at most 60), g_pair[0].u_channel.access_row[1]$_DFF_P_/CLK; 0 of 11822 pins over
+
+Layout and drop::
+
+   pass rules : 0 violations
+   pass opens : 0 of 123608 signal nets open
+   pass drop/VDD : 1.1213 % (at most 2), 7.85 mV at clkbuf_leaf_14_core_clk (84.726, 101.25)
+   pass drop/VSS : 1.0463 % (at most 2), 7.32 mV at clkbuf_7_35__f_core_clk (303.507, 86.4)
+
+The project's checks in the same ``make``::
+
+   check_clock_slew: PASS: 18 macros; register 52.7 ps at slow, register 47.2 ps at typical, register 47.7 ps at fast, macro 42.1 ps at slow, macro 37.1 ps at typical, macro 34.8 ps at fast
+   SCAN PASS: 16 chains shift, 2372 cycles
+   read data route (routed): worst 106.1 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[202], limit 160 um
+   SLVT share: 19,973 of 111,554 placed standard cells, 17.9%, limit 35%
+   pins: 826 placed, 826 listed, 0 faults
+
+The latency script (11 cycles, bound 12), the reset-X script on the RTL and
+on the final netlist, and the floorplan script passed as well.
+
+What the pass leaves as estimates
+---------------------------------
+
+The run's notes are those of the record run: the macros have typical-only
+timing views and power from Liberty plus the assumed figure, so their
+paths, the power and the drop are estimates; one set of RC rules serves
+the slow and the fast corner; the kit has no LVS deck, so the GDS's metal
+was traced to the cells' pins and no device was extracted; the DRC deck
+ran on 219 of the die's 1,092 windows (``runs/drc_draws.rst`` has four
+more draws); 2,137 of 40,496 RTL compare points rest on 20,000 random
+cycles; one control mutant survives (``doc/verification.rst``).
+
+The earlier attempt
+-------------------
+
+Run release-1 started the same command in the record run's clone, brought
+to commit 7d06f8b, at 00:03 on the previous day. It had passed 21 checks
+with none failed when the session's time ran out, 2 h 7 min in, and it
+printed no verdict.
