@@ -166,6 +166,18 @@ is the assumption given above. The top's sign-off must take the same
 views, and the block's figures through the macros hold only as far as
 those views do.
 
+Margins inside the block
+------------------------
+
+The worst slacks inside the block are +6.2 ps of setup (func mode, slow
+corner) and +7.2 ps of hold (fast corner, both modes), from the whole run
+of 854c73d; the release run of 1.0 measured the same. They are read with
+the block's own extraction, its ideal clock sources and its port budgets.
+A top that times the block flat brings its own clock arrivals at the two
+clock pins and its own extraction around the macro, so it should time
+hold inside the block again there: 7.2 ps is all the hold margin that the
+block keeps.
+
 Hand-off views
 --------------
 
