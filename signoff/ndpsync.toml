@@ -74,3 +74,9 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers, and the tester holds both resets still while it shifts"
+
+# placed cells, taps, fill and macros aside, at most about 10% over the synthesized netlist's 90,816
+# (the specification's sizing section)
+[[goal]]
+figure = "placed_cells"
+max = 100000
