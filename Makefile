@@ -54,9 +54,19 @@ equiv-rtl:
 	@test -f $(FINAL_NETLIST) || { echo "equiv-rtl: $(FINAL_NETLIST) is not built, run make eco" >&2; exit 1; }
 	$(EQUIV) rtl $(FINAL_NETLIST) $(BUILD)/equiv_rtl $(BUILD)/synth/stages
 
-cts: place
+# SCAN_RESTITCH=1 stitches the scan chains again by clock branch after the tree (off by default: the
+# layout of release 1.0 is built without it). The flag file carries the choice into the stage's inputs.
+SCAN_RESTITCH ?= 0
+$(BUILD)/scan_restitch.flag: FORCE
+	@mkdir -p $(BUILD)
+	@echo $(SCAN_RESTITCH) | cmp -s - $@ || echo $(SCAN_RESTITCH) > $@
+
+.PHONY: FORCE
+FORCE:
+
+cts: place $(BUILD)/scan_restitch.flag
 	$(STAGE) 6_1_cts --fail-on '$(PNR_FATAL)' \
-		--inputs $(BUILD)/5_place.odb $(FLOW_COMMON) flow/clock.tcl flow/cts.tcl \
+		--inputs $(BUILD)/5_place.odb $(BUILD)/scan_restitch.flag $(FLOW_COMMON) flow/clock.tcl flow/scan.tcl flow/cts.tcl \
 		--outputs $(BUILD)/6_1_cts.odb -- $(PNR) flow/cts.tcl
 	$(STAGE) 6_2_repair --fail-on '$(PNR_FATAL)' \
 		--inputs $(BUILD)/6_1_cts.odb $(FLOW_COMMON) flow/clock.tcl flow/cts_repair.tcl \

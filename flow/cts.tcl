@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock.tcl
+source flow/scan.tcl
 load_stage 5_place {slow fast}
 set_opt_config -keep_sizing_vt 1
 estimate_parasitics -placement
@@ -10,6 +11,13 @@ run_hook tree_options
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# scan chains by clock branch, where the build asks for it (make SCAN_RESTITCH=1)
+# Stitched by location before the tree, one hop in six joins two branches and needs hold buffers.
+if {[string trim [read_file_text $build_dir/scan_restitch.flag]] eq "1"} {
+    foreach line [restitch_by_branch fast] { puts "scan: $line" }
+    estimate_parasitics -placement
+}
 
 # port registers to the mean
 # The tree builder balances gated branches coarsely. Only late groups are moved here, and by a wide

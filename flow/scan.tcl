@@ -176,3 +176,158 @@ proc build_scan_enable_tree {} {
         incr level
     }
 }
+
+# The scan hop into a flop's SI, traced back through repair buffers: the name of the flop or scan_in buffer
+# that launches it, or of the scan_in port where the repair replaced that buffer.
+proc scan_launch {flop} {
+    set net [[$flop findITerm SI] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT" && [string match scan_in* [$bterm getName]]} { return [$bterm getName] }
+            }
+            break
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL" || [string match scan_in_buffer_* [$inst getName]]} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { error "scan hop into [$flop getName] starts at [$inst getName]" }
+        set net [$input getNet]
+    }
+    error "scan hop into [$flop getName] has no driver"
+}
+
+# The pin that takes a chain's last bit toward scan_out: the input of the first cell after the last flop.
+proc scan_out_pin {chain} {
+    set net [[[block] findBTerm "scan_out\[$chain\]"] getNet]
+    set pin ""
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            if {$pin eq ""} { error "scan_out\[$chain\] is driven by a flop without a buffer" }
+            return $pin
+        }
+        set pin [$inst findITerm A]
+        if {$pin eq "NULL"} { error "scan_out\[$chain\] is driven through [$inst getName]" }
+        set net [$pin getNet]
+    }
+    error "scan_out\[$chain\] has no driver"
+}
+
+proc scan_chains {} {
+    global scan_chains
+    set next {}
+    foreach flop [scan_flops] {
+        set launch [scan_launch $flop]
+        if {[dict exists $next $launch]} { error "$launch launches two scan hops" }
+        dict set next $launch $flop
+    }
+    set chains {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set key scan_in_buffer_$chain
+        if {![dict exists $next $key]} { set key "scan_in\[$chain\]" }
+        set flops {}
+        while {[dict exists $next $key]} {
+            set flop [dict get $next $key]
+            lappend flops $flop
+            set key [$flop getName]
+        }
+        dict set chains $chain $flops
+    }
+    return $chains
+}
+
+# Once the tree is built, each chain is stitched again branch by branch over the same flops and ports. A
+# branch is the clock gate or leaf buffer where a register leaves the ungated tree. The chain runs from the
+# latest branch to the earliest, so that a hop captures no later than it launches but for the skew inside a
+# branch, and the two branches nearest the clock's mean stand first and last, because the end flops count
+# as port registers. Repair buffers left without loads on the old hops are removed.
+proc restitch_by_branch {corner} {
+    global reg_chain
+    set chains [scan_chains]
+    set report {}
+    set total 0
+    foreach clock {core_clk reg_clk} { dict set middles $clock [mean_latency [register_clock_pins $clock] $corner] }
+    dict for {chain flops} $chains {
+        set clock [expr {$chain == $reg_chain ? "reg_clk" : "core_clk"}]
+        set middle [dict get $middles $clock]
+        set branches {}
+        foreach flop $flops {
+            incr total
+            set entry [clock_entry [$flop findITerm CLK] $clock]
+            set key [expr {$entry eq "" ? "root" : [get_full_name_of $entry]}]
+            dict lappend branches $key $flop
+        }
+        set timed {}
+        dict for {key members} $branches {
+            set arrival [mean [lmap flop $members {clock_arrival [iterm_pin [$flop findITerm CLK]] $corner}]]
+            lappend timed [list $key $arrival [expr {abs($arrival - $middle)}]]
+        }
+        set near [lsort -real -index 2 $timed]
+        set first [lindex $near 0 0]
+        set last [expr {[llength $near] > 1 ? [lindex $near 1 0] : ""}]
+        set order [list $first]
+        foreach entry [lsort -real -decreasing -index 1 $timed] {
+            if {[lindex $entry 0] ni [list $first $last]} { lappend order [lindex $entry 0] }
+        }
+        if {$last ne ""} { lappend order $last }
+        set stitched {}
+        foreach key $order { lappend stitched {*}[serpentine [dict get $branches $key]] }
+        if {[llength $stitched] != [llength $flops]} { error "chain $chain: restitched [llength $stitched] of [llength $flops] flops" }
+
+        # rewire: each SI from the previous flop's QN, the chain's ends to the ports' paths
+        set previous [[[lindex $flops 0] findITerm SI] getNet]
+        set out [scan_out_pin $chain]
+        foreach flop $stitched {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$flop findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create [block] "[$flop getName]_scan"]
+                [$flop findITerm QN] connect $previous
+            }
+        }
+        $out disconnect
+        $out connect $previous
+        foreach {name flop} [list scan_in_buffer_$chain [lindex $stitched 0] scan_out_buffer_$chain [lindex $stitched end]] {
+            set buffer [[block] findInst $name]
+            if {$buffer ne "NULL"} { $buffer setLocation {*}[center $flop] }
+        }
+        lappend report [format "chain %d: %d flops in %d branches, %s first, %s last" $chain [llength $stitched] \
+            [llength $order] $first $last]
+    }
+    if {$total != [llength [scan_flops]]} { error "chains hold $total of [llength [scan_flops]] scan flops" }
+
+    # buffers whose output drives nothing any more
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[block] getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} continue
+            if {[llength [$inst getITerms]] > 4} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] > 0} continue
+            set loads 0
+            foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            if {$loads > 0 || [$net getSigType] eq "CLOCK"} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set again 1
+        }
+    }
+    lappend report "$removed buffers without loads removed"
+    return $report
+}
+
+proc read_file_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
