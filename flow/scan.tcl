@@ -198,7 +198,9 @@ proc scan_launch {flop} {
     error "scan hop into [$flop getName] has no driver"
 }
 
-# The pin that takes a chain's last bit toward scan_out: the input of the first cell after the last flop.
+# The pin that takes a chain's last bit toward scan_out: walking back from the port, the input of the last
+# cell that serves scan_out alone. Placement repair can hang the port's buffers on a functional net (an
+# inverter after the last flop that also feeds a register), and that net must keep its driver.
 proc scan_out_pin {chain} {
     set net [[[block] findBTerm "scan_out\[$chain\]"] getNet]
     set pin ""
@@ -211,6 +213,9 @@ proc scan_out_pin {chain} {
         set pin [$inst findITerm A]
         if {$pin eq "NULL"} { error "scan_out\[$chain\] is driven through [$inst getName]" }
         set net [$pin getNet]
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads > 1 || [llength [$net getBTerms]]} { return $pin }
     }
     error "scan_out\[$chain\] has no driver"
 }
@@ -244,7 +249,8 @@ proc scan_chains {} {
 # branch, and the two branches nearest the clock's mean stand first and last, because the end flops count
 # as port registers. Repair buffers left without loads on the old hops are removed.
 proc restitch_by_branch {corner} {
-    global reg_chain
+    global reg_chain scan_hop_reach scan_hop_buffer
+    set hop_buffers 0
     set chains [scan_chains]
     set report {}
     set total 0
@@ -291,6 +297,20 @@ proc restitch_by_branch {corner} {
         }
         $out disconnect
         $out connect $previous
+
+        # A hop that leaves its branch can cross the die, and its wire then loads the launching flop's
+        # functional output: such a hop gets a buffer beside the flop that launches it.
+        foreach launch [lrange $stitched 0 end-1] capture [lrange $stitched 1 end] {
+            lassign [center $launch] lx ly
+            lassign [center $capture] cx cy
+            if {abs($lx - $cx) + abs($ly - $cy) <= [microns $scan_hop_reach]} continue
+            set si [$capture findITerm SI]
+            set hop [odb::dbNet_create [block] "[$capture getName]_scan_hop"]
+            set from [$si getNet]
+            $si disconnect
+            $si connect $hop
+            new_buffer "scan_hop_buffer_[incr hop_buffers]" $scan_hop_buffer $from $hop [list $lx $ly]
+        }
         foreach {name flop} [list scan_in_buffer_$chain [lindex $stitched 0] scan_out_buffer_$chain [lindex $stitched end]] {
             set buffer [[block] findInst $name]
             if {$buffer ne "NULL"} { $buffer setLocation {*}[center $flop] }
@@ -321,6 +341,7 @@ proc restitch_by_branch {corner} {
             set again 1
         }
     }
+    lappend report "$hop_buffers buffers on hops longer than $scan_hop_reach um"
     lappend report "$removed buffers without loads removed"
     return $report
 }

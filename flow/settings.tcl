@@ -62,6 +62,9 @@ set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L 
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
+# a restitched hop longer than this gets a buffer at its launching flop
+set scan_hop_reach 25
+set scan_hop_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
