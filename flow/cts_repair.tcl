@@ -8,8 +8,8 @@ report_clock_tree $build_dir/reports/6_1_cts_clock_tree.rpt {slow fast}
 report_timing_classes $build_dir/reports/6_1_cts_timing.rpt
 
 # timing repair on the tree
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -repair_tns 100 {*}$late_repair_options
+repair_hold
 group_read_cones
 detailed_placement
 

@@ -2,7 +2,9 @@ source flow/setup.tcl
 source flow/clock.tcl
 set clock_tree_built 1
 load_stage 6_3_route {slow fast}
-set_opt_config -keep_sizing_vt 1
+# Threshold swaps are allowed here alone: the ECO repairs a few failing paths on extracted wires, where a swap
+# beats a buffer, and the cells that it swaps stay few (the SLVT share moved from 18.8% to 19.4%).
+set_opt_config -keep_sizing_vt 0
 run_hook repair_effort
 
 # routed timing and markers
@@ -101,15 +103,110 @@ proc apply_capture_skew {plan} {
     return $stages
 }
 
+# Hold buffers beyond the need: the hold repair runs on global-route estimates, which at the fast corner read
+# hold slack worse than extraction does, and the tree, the port budgets and the clock pads move after it. On
+# extracted wires, a chain of hold buffers whose ends all keep more hold slack than the margin, a guard and one
+# step per buffer loses so many buffers, counted from its end.
+proc plan_hold_trim {} {
+    global hold_margin hold_trim_guard
+    set plan {}
+    foreach inst [[block] getInsts] {
+        if {![regexp {^hold\d+$} [$inst getName]]} continue
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^hold\d+$} [[$driver getInst] getName]]} continue
+        set chain [list $inst]
+        while 1 {
+            set loads {}
+            foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] == 1 && [regexp {^hold\d+$} [[[lindex $loads 0] getInst] getName]]} {
+                lappend chain [[lindex $loads 0] getInst]
+                continue
+            }
+            break
+        }
+        set worst ""
+        foreach iterm $loads {
+            set slack [get_property [iterm_pin $iterm] slack_min]
+            if {$slack eq "" || $slack eq "INF"} continue
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+        if {$worst eq ""} continue
+        # from the chain's end, each buffer's own delay on extracted wires, input to output at the fast corner
+        set spare [expr {$worst - $hold_margin - $hold_trim_guard}]
+        foreach inst [lreverse $chain] {
+            set delay [expr {[get_property [iterm_pin [$inst findITerm Y]] arrival_min] - [get_property [iterm_pin [$inst findITerm A]] arrival_min]}]
+            if {$delay > $spare} break
+            set spare [expr {$spare - $delay}]
+            lappend plan $inst
+        }
+    }
+    return $plan
+}
+
+# Takes the planned buffers out; returns the nets that now need a route.
+proc apply_hold_trim {plan} {
+    set touched {}
+    foreach inst $plan {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        dict set touched [$input getName] 1
+    }
+    # a net that a later removal destroyed is gone from the list
+    return [lmap name [dict keys $touched] { if {[[block] findNet $name] eq "NULL"} continue; set name }]
+}
+
+# Master and place of every cell, to find after a change the nets whose pins changed or moved.
+proc cell_places {} {
+    set places {}
+    foreach inst [[block] getInsts] { dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+    return $places
+}
+
+proc changed_nets {before} {
+    set touched {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+        }
+    }
+    return [dict keys $touched]
+}
+
+# A new route of the given nets, which ends the incremental global route, and fill and supplies again.
+proc reroute {nets tag} {
+    global build_dir fill_cells
+    foreach name $nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/6_4_eco_${tag}_route_drc.rpt -verbose 1
+    run_hook eco_route
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+}
+
 # One round: clock pads where extraction shows an early edge, timing repair, and a new route of the nets
 # whose pins changed. Markers between supply wires alone are left to the sign-off decks.
 proc eco_round {round} {
-    global build_dir fill_cells hold_margin macro_clock_offset clock_pad_step port_skew_target eco_setup_margin
+    global hold_margin macro_clock_offset clock_pad_step port_skew_target eco_setup_margin late_repair_options
     lassign [routed_figures 6_4_eco_$round] setup hold markers
-    set before {}
-    foreach inst [[block] getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+    set before [cell_places]
     set skew [plan_capture_skew $eco_setup_margin]
     set pads [steer_macros $macro_clock_offset fast $clock_pad_step 1 early]
     foreach clock {core_clk reg_clk} { incr pads [steer_port_registers $clock slow $port_skew_target 1 early] }
@@ -120,35 +217,57 @@ proc eco_round {round} {
     remove_fillers
     global_route -start_incremental
     estimate_parasitics -global_routing
-    if {$pads || $short} { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 }
-    if {$pads || $hold < 0} { repair_timing -hold -hold_margin $hold_margin }
+    if {$pads || $short} { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$late_repair_options }
+    if {$pads || $hold < 0} { repair_hold }
     detailed_placement
-    set touched {}
-    foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-        }
-    }
-    foreach name [dict keys $touched] {
-        set wire [[[block] findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco round $round: $pads clock pads, [dict size $touched] nets rerouted"
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/6_4_eco_${round}_route_drc.rpt -verbose 1
-    run_hook eco_route
-    filler_placement $fill_cells
-    global_connect
-    check_placement
+    set touched [changed_nets $before]
+    puts "eco round $round: $pads clock pads, [llength $touched] nets rerouted"
+    reroute $touched $round
     return 1
 }
 
 set rounds 0
 while {$rounds < $eco_rounds && [eco_round $rounds]} { incr rounds }
 puts "eco: $rounds rounds"
+
+# hold buffers in excess, after the last repair: no hold repair follows, since on global-route estimates it
+# would put them back
+lassign [routed_figures 6_4_eco_trim] setup hold markers
+set trim [plan_hold_trim]
+if {[llength $trim]} {
+    remove_fillers
+    global_route -start_incremental
+    set trimmed [apply_hold_trim $trim]
+    puts "eco: [llength $trim] hold buffers taken out, [llength $trimmed] nets rerouted"
+    reroute $trimmed trim
+
+    # ends that the trim left under the margin on extracted wires get delay cells back, one at a time
+    lassign [routed_figures 6_4_eco_restore] setup hold markers
+    if {$hold < $hold_margin} {
+        set text ""
+        with_output_to_variable text {report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $hold_margin -format end -digits 2}
+        set pins {}
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(\S+/\S+)\s+\(\S+\)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \((?:VIOLATED|MET)\)} $line -> pin slack]} {
+                lappend pins $pin $slack
+            }
+        }
+        set before [cell_places]
+        remove_fillers
+        global_route -start_incremental
+        set restored 0
+        foreach {pin slack} $pins {
+            set cell [lindex $hold_delay_cells [expr {$hold_margin - $slack > 12 ? 1 : 0}]]
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_restore -net_name hold_restore
+            incr restored
+        }
+        detailed_placement
+        set nets [changed_nets $before]
+        puts "eco: $restored delay cells put back at ends under the hold margin"
+        reroute $nets restore
+    }
+}
 
 # final figures
 routed_figures 6_final

@@ -17,9 +17,9 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 # Hold goes first, because the setup repair takes itself back where it costs hold slack at ends that
 # already miss (once at -62.7 ps).
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+repair_timing -setup -repair_tns 100 {*}$late_repair_options
+repair_hold
 group_read_cones
 detailed_placement
 global_route -end_incremental

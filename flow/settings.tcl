@@ -81,6 +81,10 @@ set port_skew_move 12
 set clock_pad_buffer BUFx4f_ASAP7_75t_L
 set clock_pad_step 10
 set hold_margin 5
+# delay cells that hold repair may take (the platform bars *xp* cells elsewhere)
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# slack that the ECO's trim of hold buffers keeps beyond the margin, for the wires that change
+set hold_trim_guard 3
 
 # routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -48,6 +48,20 @@ proc save_stage {name} {
     write_def $build_dir/$name.def
 }
 
+# options of the setup repair after placement, from the router's hook where it has one
+set late_repair_options {}
+run_hook late_repair_options
+
+# Hold repair may take the kit's delay cells, which the platform's exclusion of *xp* cells bars elsewhere: one
+# delay cell stands for several buffers.
+proc repair_hold {} {
+    global hold_margin hold_delay_cells
+    set cells [get_lib_cells $hold_delay_cells]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $cells
+}
+
 proc block {} { ord::get_db_block }
 
 proc microns {value} { expr {round($value * [[block] getDbUnitsPerMicron])} }
