@@ -54,9 +54,9 @@ equiv-rtl:
 	@test -f $(FINAL_NETLIST) || { echo "equiv-rtl: $(FINAL_NETLIST) is not built, run make eco" >&2; exit 1; }
 	$(EQUIV) rtl $(FINAL_NETLIST) $(BUILD)/equiv_rtl $(BUILD)/synth/stages
 
-# SCAN_RESTITCH=1 stitches the scan chains again by clock branch after the tree (off by default: the
-# layout of release 1.0 is built without it). The flag file carries the choice into the stage's inputs.
-SCAN_RESTITCH ?= 0
+# The scan chains are stitched again by clock branch after the tree (release 1.1 on); SCAN_RESTITCH=0 keeps
+# the stitch by location of release 1.0. The flag file carries the choice into the stage's inputs.
+SCAN_RESTITCH ?= 1
 $(BUILD)/scan_restitch.flag: FORCE
 	@mkdir -p $(BUILD)
 	@echo $(SCAN_RESTITCH) | cmp -s - $@ || echo $(SCAN_RESTITCH) > $@
