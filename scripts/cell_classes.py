@@ -14,18 +14,20 @@ import sys
 STAGES = [("synthesis", "synth/ndpsync.v"), ("placement", "5_place.def"), ("clock tree", "6_1_cts.def"),
           ("tree repair", "6_2_repair.def"), ("route", "6_3_route.def"), ("ECO", "6_final.def")]
 CLASSES = ["logic", "flops", "clock gates", "scan-enable tree", "scan port buffers", "port buffers",
-           "placement repair buffers", "clock-tree buffers", "clock pads", "useful-skew pads",
+           "placement repair buffers", "scan hop buffers", "clock-tree buffers", "clock pads", "useful-skew pads",
            "hold buffers, scan inputs", "hold buffers, functional inputs", "setup repair",
            "taps", "macros"]
 LEFT_OUT = "fill and decap"
+HOLD = r"^hold(_restore)?\d+$"
 PATTERNS = [
     (r"^scan_en_buffer_", "scan-enable tree"),
     (r"^scan_(in|out)_buffer_", "scan port buffers"),
+    (r"^scan_hop_buffer_", "scan hop buffers"),
     (r"^(input|output)\d+$", "port buffers"),
     (r"^(load_slew|max_cap|max_length|wire|fanout)\d+$", "placement repair buffers"),
     (r"^(clkbuf_|clkload|macro_clock_buffer_|reg_clk_delay)", "clock-tree buffers"),
     (r"^clock_pad", "clock pads"),
-    (r"^hold\d+$", "hold"),
+    (HOLD, "hold"),
     (r"^(rebuffer|split|remap|clone|gate_clone)\d+$", "setup repair"),
 ]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -51,6 +53,7 @@ def classify(name, master):
 def read_def(path):
     """Components and the sinks of every net, from a DEF."""
     cells, drivers, sinks = {}, {}, collections.defaultdict(list)
+    outputs = collections.defaultdict(list)
     section, net = None, None
     with open(path) as handle:
         for line in handle:
@@ -79,9 +82,10 @@ def read_def(path):
                         sinks[net].append((inst, pin))
                     elif pin in OUTPUT_PINS:
                         drivers[inst] = net
+                        outputs[inst].append(net)
                     else:
                         sinks[net].append((inst, pin))
-    return cells, drivers, sinks
+    return cells, drivers, sinks, outputs
 
 
 def read_netlist(path):
@@ -98,7 +102,7 @@ def hold_kind(name, drivers, sinks, cells, depth=0):
     """'scan' when every pin behind a hold buffer chain is a scan input."""
     pins = set()
     for inst, pin in sinks.get(drivers.get(name), []):
-        if re.match(r"^hold\d+$", inst) and depth < 64:
+        if re.match(HOLD, inst) and depth < 64:
             pins.add(hold_kind(inst, drivers, sinks, cells, depth + 1))
         else:
             pins.add("scan" if pin == "SI" else "functional")
@@ -118,12 +122,55 @@ def skew_pads(log):
     return total
 
 
+def unit(name):
+    """The unit of an instance: the block's top-level module, and lanes, streams and pairs with their index
+    dropped."""
+    parts = name.replace("\\", "").split(".")
+    keep = parts[:1]
+    for part in parts[1:-1]:
+        if re.match(r"^(u_|g_)", part):
+            keep.append(part)
+    return re.sub(r"\[\d+\]", "[*]", ".".join(keep[:4]))
+
+
+def repair_units(path):
+    """Setup repair cells and hold buffers of a DEF by the units of the registers, macros and ports that
+    their outputs reach through logic."""
+    cells, drivers, sinks, outputs = read_def(path)
+    kinds = {name: classify(name, master) for name, master in cells.items()}
+    reached = {}
+
+    def reach(name):
+        if name in reached:
+            return reached[name]
+        reached[name] = set()
+        found = set()
+        for net in outputs.get(name, []):
+            for inst, pin in sinks.get(net, []):
+                if inst == "PIN":
+                    found.add("ports")
+                elif kinds.get(inst) in ("flops", "macros", "clock gates"):
+                    found.add(unit(inst))
+                elif inst in kinds:
+                    found |= reach(inst)
+        reached[name] = found
+        return found
+
+    sys.setrecursionlimit(200000)
+    counts = collections.Counter()
+    for name, kind in kinds.items():
+        if kind in ("setup repair", "hold"):
+            units = sorted(reach(name)) or ["nothing"]
+            counts[(kind, units[0] if len(units) == 1 else "several units")] += 1
+    return counts
+
+
 def count(path, build):
     counts = collections.Counter()
     if path.endswith(".v"):
         cells, drivers, sinks = read_netlist(path), {}, {}
     else:
-        cells, drivers, sinks = read_def(path)
+        cells, drivers, sinks, _ = read_def(path)
     for name, master in cells.items():
         kind = classify(name, master)
         if kind == "hold":
@@ -141,7 +188,16 @@ def count(path, build):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("build", nargs="?", default="build/flow")
+    parser.add_argument("--units", metavar="STAGE_DEF", help="instead, setup repair and hold buffers of one DEF by unit")
     args = parser.parse_args()
+    if args.units:
+        counts = repair_units(args.units)
+        for kind in ("setup repair", "hold"):
+            print(f"{kind}: {sum(v for (k, _), v in counts.items() if k == kind):,}")
+            for (k, name), value in sorted(counts.items(), key=lambda item: -item[1]):
+                if k == kind:
+                    print(f"  {value:7,}  {name}")
+        return 0
     columns = []
     for label, file in STAGES:
         path = os.path.join(args.build, file)
