@@ -11,6 +11,8 @@ import os
 import re
 import sys
 
+from rst_table import simple_table
+
 STAGES = [("synthesis", "synth/ndpsync.v"), ("placement", "5_place.def"), ("clock tree", "6_1_cts.def"),
           ("tree repair", "6_2_repair.def"), ("route", "6_3_route.def"), ("ECO", "6_final.def")]
 CLASSES = ["logic", "flops", "clock gates", "scan-enable tree", "scan port buffers", "port buffers",
@@ -212,12 +214,7 @@ def main():
                 [f"{sum(c[k] for k in CLASSES if k not in ('taps', 'macros')):,}" for _, c in columns])
     rows.append([LEFT_OUT + " (left out)"] + [f"{c[LEFT_OUT]:,}" for _, c in columns])
     header = ["Class"] + [label for label, _ in columns]
-    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    print("\n".join(lines))
+    print(simple_table(header, rows))
 
 
 if __name__ == "__main__":
