@@ -12,6 +12,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from rst_table import simple_table  # noqa: E402
+
 STAGES = [("placement", "5_place"), ("tree repair", "6_2_repair"), ("route", "6_3_route"), ("ECO", "6_4_eco")]
 ROWS = [
     ("setup ends failing when repair begins", "ends"),
@@ -75,12 +78,7 @@ def main():
         columns.append((label, read(path)))
     rows = [[text] + [f"{figures[key]:,}" for _, figures in columns] for text, key in ROWS]
     header = ["Repair"] + [label for label, _ in columns]
-    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    print("\n".join(lines))
+    print(simple_table(header, rows))
 
 
 if __name__ == "__main__":
