@@ -1,6 +1,140 @@
 Whole sign-off of the routed layout
 ===================================
 
+Release 1.1
+-----------
+
+A clean clone of commit 204bac9 with an empty build folder, then ``make
+signoff SIGNOFF_FLAGS=--record``, which built the flow from synthesis to
+GDS at 8 threads and ran ``signoff run signoff/ndpsync.toml -j 8 --record``
+and every script of ``make routed-checks`` (run route-16). The pending list
+was empty. Both modes (``func`` and ``shift``) were timed at the slow,
+typical and fast corners. The whole ``make`` took 84 min with a CI run
+beside it, and exited 0. The sign-off command's last line read::
+
+   SIGNOFF PASS ndpsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable because this run wrote ``runs/signoff.csv``;
+``lock`` is not applicable because the clone stood where the locked copy
+of the limits could not be found, so the lock was compared by ``signoff
+lock`` in the working tree and by the release run instead.
+
+Excerpts
+--------
+
+Timing, the worst item of each kind::
+
+   pass setup/func/SS : 0.008467 ns (at least 0), u_backend.g_lane[1].u_unmap.g_part[0].g_stream[0].value[1]$_DFF_P_/QN to u_backend.g_lane[1].g_stream[0].u_rotator.real_imag[26]$_DFF_P_/D
+   pass output_setup/func/SS : 0.092299 ns (at least 0), u_control.address[10]$_DFF_P_/QN to s_fft_tready
+   pass hold/func/FF : 0.003168 ns (at least 0), u_backend.u_phasors.g_generator[1].u_phasor.result_im[2]$_DFF_P_/QN to u_backend.u_phasors.g_generator[1].g_wait[0].waiting[14]$_DFF_P_/D
+   pass setup/shift/SS : 3.6018 ns (at least 0), scan_in[1] to u_rotator.g_slot[2].slot_value[21]$_DFF_P_/SI
+   pass recovery/func/SS : 0.67362 ns (at least 0), core_rst_n to u_core_reset.sync_second$_DFF_PN0_/RESETN
+
+Clocks::
+
+   pass port_skew/func/SS/core_clk : 0.012345 ns (at most 0.03545), u_correlator.state[1]$_DFF_P_/CLK at 0.3154, mean 0.3031; 0 of 749 port registers over
+   pass port_skew/func/FF/core_clk : 0.0097084 ns (at most 0.03545), u_correlator.state[1]$_DFF_P_/CLK at 0.1947, mean 0.185; 0 of 749 port registers over
+   pass slew/func/TT : 45.28 ps (at most 60), g_pair[0].u_channel.access_row[1]$_DFF_P_/CLK; 0 of 11822 pins over
+
+Layout, power and goals::
+
+   pass rules : 0 violations
+   pass opens : 0 of 111918 signal nets open
+   pass drop/VDD : 1.1753 % (at most 2), 8.23 mV at clkbuf_leaf_14_core_clk (84.726, 101.25)
+   pass drop/VSS : 1.0377 % (at most 2), 7.26 mV at clkbuf_leaf_143_core_clk (286.362, 85.86)
+   pass total : 116.5 mW on the run test=workload, mode func, corner TT
+   pass die_area_um2 : 1.0765e+05 (at most 1.077e+05)
+   pass placed_cells : 99587 (at most 1e+05)
+
+The project's scripts, from the same ``make signoff``::
+
+   LATENCY max 11 cycles from bank address register to estimate output register, bound 12
+   rtl: RESET-X PASS: no control output unknown in 64 cycles after reset
+   SCAN PASS: 16 chains shift, 2372 cycles
+   read data route (routed): worst 106.0 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[202], limit 160 um
+   SLVT share: 19,312 of 99,587 placed standard cells, 19.4%, limit 35%
+   pins: 826 placed, 826 listed, 0 faults
+   check_clock_slew: PASS: 18 macros; register 61.8 ps at slow, register 44.5 ps at typical, register 43.9 ps at fast, macro 47.7 ps at slow, macro 43.4 ps at typical, macro 41.4 ps at fast
+
+Figures
+-------
+
+=====================================  ===============  ===============
+Figure                                 854c73d          204bac9
+                                       (release 1.0,    (release 1.1,
+                                       route-15)        route-16)
+=====================================  ===============  ===============
+Verdict                                PASS             PASS
+Setup slack, func, slow corner         +6.2 ps          +8.5 ps
+Setup slack, shift, slow corner        +3,614 ps        +3,602 ps
+Hold slack, fast corner                +7.2 ps          +3.2 ps
+Port register skew, worst              17.7 ps          12.3 ps
+Register clock-pin slew, typical       48.1 ps          45.3 ps
+Macro clock-pin slew, typical          37.1 ps          43.4 ps
+Routing rule violations                0                0
+Deck markers outside stock rules       0                0
+Static drop, VDD and VSS               1.12%, 1.05%     1.18%, 1.04%
+Power on the workload                  117.0 mW         116.5 mW
+Placed cells                           111,554          99,587
+Cell area                              15,360 um2       14,167 um2
+Utilization                            58.3%            57.2%
+Die area                               107,645 um2      107,645 um2
+Wire length                            941,392 um       943,678 um
+core_clk mean arrival, slow / typical  334.5 / 253.0    303.1 / 227.2
+/ fast                                 / 207.6 ps       / 185.0 ps
+reg_clk mean arrival, slow / typical   337.6 / 247.2    320.4 / 234.7
+/ fast                                 / 194.4 ps       / 184.7 ps
+=====================================  ===============  ===============
+
+The macro clock-pin slew comes from ``make clock-report`` on the router's
+extraction, since the sign-off clock check counts register pins only. The
+hold slack at the fast corner is 4 ps lower than in 1.0: the ECO now takes
+out the hold buffers that extraction shows beyond the router's 5 ps
+margin, and sign-off reads the worst hold (at a wait register of phasor
+generator 1) 2.6 ps lower than the router's worst, +5.8 ps. The integration
+notes give that margin to the top.
+
+Power
+-----
+
+The power check's figures at the typical corner on the workload:
+
+=============================================  ==========  ==========
+Part                                           1.0, mW     1.1, mW
+=============================================  ==========  ==========
+SRAM macros, 18                                103.74      103.75
+registers (sequential)                         5.60        5.64
+clock tree (buffers and clock gates)           4.72        4.56
+logic (combinational)                          2.97        2.58
+total                                          117.04      116.52
+=============================================  ==========  ==========
+
+Leakage is 2.72 mW of the 1.1 total. Each macro counts its own Liberty
+power and the power that the limits assume for it, as in 1.0.
+
+Notes that the run printed, and what they leave open
+----------------------------------------------------
+
+* The deck ran on 219 of the die's 1,092 windows; the others were not
+  checked in this run.
+* 98,839 markers lie in 14 rules that stock blocks break too, and are not
+  judged.
+* The macros have typical timing views only, so paths that touch them,
+  their power and the drop are estimates.
+* One set of wire rules serves the slow and the fast corner.
+* The LVS has no ASAP7 deck: the GDS's metal and vias were traced to the
+  cells' pins, and no device was extracted. The macros are black boxes.
+* The RTL check rests 2,136 of 40,599 compare points on 20,000 random
+  cycles, not on the proof (the rotator products).
+* One control mutant survives (``landing`` stuck at 1 in the write rotator),
+  as the verification document argues.
+* The drop is static, with ideal supplies at the 213 M9 pin shapes of each
+  net.
+* Power comes from a run without cell delays, so glitch power is left out.
+
+Release 1.0
+-----------
+
 A clean clone of commit 854c73d with an empty build folder, then
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10``, which built the
 flow from synthesis to GDS at 8 threads and ran
@@ -15,8 +149,8 @@ runs, and ``make`` exited 0. The sign-off command's last line read::
 ``record`` is not applicable because this run wrote ``runs/signoff.csv``.
 Later runs are compared with it.
 
-Excerpts
---------
+Excerpts of 1.0
+~~~~~~~~~~~~~~~
 
 Timing, the worst item of each kind::
 
@@ -52,8 +186,8 @@ The project's scripts, from the same ``make signoff``::
    pins: 826 placed, 826 listed, 0 faults
    check_clock_slew: PASS: 18 macros; register 52.7 ps at slow, register 47.2 ps at typical, register 47.7 ps at fast, macro 42.1 ps at slow, macro 37.1 ps at typical, macro 34.8 ps at fast
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 =====================================  ===============  ===============
 Figure                                 a503487          854c73d
@@ -81,8 +215,8 @@ extraction, since the sign-off clock check counts register pins only. The
 one layout change between the two runs is the last clock pad of each bank
 macro inside its pair channel's fence (616f1ae).
 
-Power
------
+Power of 1.0
+~~~~~~~~~~~~
 
 The power check's figures at the typical corner on the workload:
 
@@ -107,8 +241,8 @@ assumed power alone. Internal, switching and leakage power of the cells
 and the macros' Liberty part add up to 83.8 mW, and the assumed macro
 power to the rest.
 
-Notes that the run printed, and what they leave open
-----------------------------------------------------
+Notes of the 1.0 run
+~~~~~~~~~~~~~~~~~~~~
 
 * The deck ran on 219 of the die's 1,092 windows. Further draws by seed are
   in the DRC record.
