@@ -6,7 +6,8 @@ work, by working concrete cases through it. A second review of the plan
 added three cases (R11 to R13) and found two of the first review's faults
 (R1 and R7) still in the plan's memories table. A reading of the layout
 records after the first whole sign-off pass added R14 to R21, which concern
-the layout and its records rather than the plan. Each row gives the failing case, its
+the layout and its records rather than the plan, and the area recovery of
+release 1.1 added R22 to R26. Each row gives the failing case, its
 severity, the change made to the plan, and the run or script that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -207,4 +208,57 @@ Bench runs are named by their ``+test`` argument.
      - The limits hold the die area to at most 107,700 um2, and the
        specification's floorplan section derives 107,645 um2.
      - the goals check of the whole run
-
+   * - R22
+     - Release 1.1 builds the trees with a lower insertion delay (``core_clk``
+       mean at typical 227.2 ps at sign-off against 253.0 ps in 1.0), so
+       a top balanced to 1.0's views would clock the block's port
+       registers some 26 ps off its own.
+     - serious
+     - The integration notes and the hand-off views are rebuilt from the 1.1
+       layout and give the insertion delay per corner; the views' check
+       compares them with the routed layout.
+     - the port-register skew and clock checks of the 1.1 record run;
+       ``make handoff-check``
+   * - R23
+     - The chains are stitched again by clock branch after the tree, so the
+       scan order that the tester's patterns assume changes, although each
+       chain keeps its flops and length; chain 0 now inverts from end to
+       end.
+     - serious
+     - The integration notes say that patterns must come from the 1.1
+       netlist, give the lengths and which chains invert, and the chain
+       order is traced from the final netlist.
+     - ``scripts/check_scan.sh`` on the final netlist in the routed checks
+       (16 chains, 0 wrong bits)
+   * - R24
+     - The first restitch rewired the input of the cell after a chain's old
+       last flop; on chain 0 that cell was a functional inverter, so a
+       transport register took the new last flop's value. The scan shift
+       check passed on that netlist.
+     - serious
+     - The restitch stops at the last cell that serves ``scan_out`` alone
+       (3abdbbd).
+     - ``make equiv-rtl`` (INCONCLUSIVE on the faulty netlist, EQUIVALENT
+       after the fix), in CI
+   * - R25
+     - Threshold swaps in the ECO move leakage, and faster cells move hold
+       at the fast corner.
+     - moderate
+     - Swaps are allowed in the ECO alone and on failing paths only (251
+       cells; SLVT 19.4% after the ECO, 18.9% before it); hold repair follows in
+       each round.
+     - the SLVT check of the routed checks; hold at the fast corner and the
+       power check of the 1.1 record run
+   * - R26
+     - The ECO takes out hold buffers by extracted slack, with no hold repair
+       after it; an end whose new wires come out slower than planned could
+       miss hold, and the delay cells that hold repair now takes (HB1xp67 to
+       HB4xp67) are cells that the platform bars elsewhere.
+     - moderate
+     - A final pass reads extraction again and puts a delay cell back at
+       every end under the 5 ps margin (5 on 1.1); the router's and the
+       sign-off DRC judge the delay cells.
+     - hold at the fast corner and the DRC of the 1.1 record run (route-16:
+       hold +3.2 ps, against +7.2 ps in 1.0; 0 markers outside stock
+       rules). The smaller hold margin is left to the top, as the
+       integration notes say.

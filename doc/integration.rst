@@ -5,8 +5,9 @@ ndpsync is handed over as one flat hard macro of 387.45 x 277.83 um with
 18 SRAM macros inside, routed on M1 to M7 with its supply pins on M9. It has
 no hardened partition inside, so its sign-off timing is already flat and
 the top times it from the views listed at the end. The figures below are
-from the layout that commit 854c73d builds, the layout of the whole
-sign-off run named in the README.
+from the layout that commit 204bac9 builds, the layout of release 1.1 and
+of its whole sign-off run (route-16) named in the README. Release 1.0's
+figures (commit 854c73d) are given beside them where they moved.
 
 Clocks
 ------
@@ -22,16 +23,20 @@ count from.
 Corner      ``core_clk``    ``reg_clk``     Port-register skew  Port-register skew
             mean arrival    mean arrival    ``core_clk``        ``reg_clk``
 ==========  ==============  ==============  ==================  ==================
-slow        334.5 ps        337.6 ps        14.7 ps             3.0 ps
-typical     253.0 ps        247.2 ps        14.2 ps             3.2 ps
-fast        207.6 ps        194.4 ps        17.7 ps             3.6 ps
+slow        303.1 ps        320.4 ps        12.3 ps             2.8 ps
+typical     227.2 ps        234.7 ps        10.5 ps             3.1 ps
+fast        185.0 ps        184.7 ps        9.7 ps              3.5 ps
 ==========  ==============  ==============  ==================  ==================
 
 The figures are the sign-off command's, read on its own extraction in the
-whole run of 854c73d. The top's tree must reach the block's two clock pins
+whole run of 204bac9. The top's tree must reach the block's two clock pins
 at the same time. The top's registers that talk to the block should be
-clocked about 253 ps after those pins at the typical corner, the block's
+clocked about 227 ps after those pins at the typical corner, the block's
 insertion delay, so that they meet the block's port registers on one edge.
+Release 1.1 moved the insertion delay: release 1.0 read 334.5, 253.0 and
+207.6 ps for ``core_clk`` at the slow, typical and fast corners, so a top
+balanced to 1.0's views must be balanced again, some 26 ps earlier at the
+typical corner.
 The port-register skew is the largest distance of a port-path register from its
 clock's mean, against a bound of 5% of each clock's period (35.45 ps and
 70.9 ps).
@@ -82,10 +87,10 @@ Supply and static drop
 
 The supply pins are the M9 straps, which run the full height of the die.
 The top's grid must join every strap on M9. With ideal supplies at every
-M9 strap, the sign-off command reads a static drop of 1.12% of VDD and
-1.05% of VSS inside the block at the workload's power. The top's grid may
-therefore take up to 0.88% on VDD and 0.95% on VSS before the block's
-pins, to stay within 2% per rail.
+M9 strap, the sign-off command reads a static drop of 1.18% of VDD and
+1.04% of VSS inside the block at the workload's power (1.0: 1.12% and
+1.05%). The top's grid may therefore take up to 0.82% on VDD and 0.96% on
+VSS before the block's pins, to stay within 2% per rail.
 
 Power
 -----
@@ -93,14 +98,15 @@ Power
 =============================================  ==========
 Part                                           Power mW
 =============================================  ==========
-SRAM macros, 18 (Liberty power and assumed)    103.74
-registers (sequential)                         5.60
-clock tree (buffers and clock gates)           4.72
-logic (combinational)                          2.97
-total                                          117.04
+SRAM macros, 18 (Liberty power and assumed)    103.75
+registers (sequential)                         5.64
+clock tree (buffers and clock gates)           4.56
+logic (combinational)                          2.58
+total                                          116.52
 =============================================  ==========
 
-Power is the sign-off command's in the whole run of 854c73d, at the
+Power is the sign-off command's in the whole run of 204bac9 (1.0:
+117.04 mW), at the
 typical corner in the func mode,
 with activity from the workload simulation (two lanes, every bandwidth,
 core_clk at 709 ps). The activity comes from a run without cell delays,
@@ -152,8 +158,15 @@ In the shift mode both clocks run at 5.0 ns with ``scan_en`` and
 ``scan_mode`` at 1, and ``scan_mode`` bypasses the reset synchronizers,
 whose four flops are not scanned. Each hop goes from QN to the next scan
 input, so the data is inverted at every flop. Every chain has an even
-number of flops and does not invert from end to end. The chain order is
-given by the final netlist.
+number of flops. Chains 0 and 12 invert from end to end, because the
+path from their last flop to ``scan_out`` passes an inverter; the others
+do not (``scripts/check_scan.sh`` on the final netlist of 204bac9).
+
+From release 1.1 the chains are stitched again after the clock tree,
+clock branch by clock branch, so that a hop captures no later than it
+launches. Each chain keeps its flops and its length, but the order within
+it differs from 1.0's: test patterns must be generated from the 1.1 final
+netlist, whose chain order ``scripts/gate_netlist.py chains`` traces.
 
 Macros
 ------
@@ -169,14 +182,17 @@ those views do.
 Margins inside the block
 ------------------------
 
-The worst slacks inside the block are +6.2 ps of setup (func mode, slow
-corner) and +7.2 ps of hold (fast corner, both modes), from the whole run
-of 854c73d; the release run of 1.0 measured the same. They are read with
-the block's own extraction, its ideal clock sources and its port budgets.
-A top that times the block flat brings its own clock arrivals at the two
-clock pins and its own extraction around the macro, so it should time
-hold inside the block again there: 7.2 ps is all the hold margin that the
-block keeps.
+The worst slacks inside the block are +8.5 ps of setup (func mode, slow
+corner) and +3.2 ps of hold (fast corner, both modes), from the whole run
+of 204bac9 (1.0: +6.2 and +7.2 ps). They are read with the block's own
+extraction, its ideal clock sources and its port budgets. Release 1.1
+takes out the hold buffers that the block's extraction shows beyond a
+5 ps margin at the router, so its hold margin at sign-off is smaller than
+1.0's. A top that times the block flat brings its own clock arrivals at
+the two clock pins and its own extraction around the macro, so it must
+time hold inside the block again there: 3.2 ps is all the hold margin that
+the block keeps, and a top that reads hold inside a block some 4 to 6 ps
+worse than the block alone would need to pad the worst ends.
 
 Hand-off views
 --------------

@@ -402,16 +402,18 @@ root with their rising edges aligned at the block's pins, so paths between
 the two domains are synchronous and timed, with no synchronizers. Both trees
 are built to the same insertion delay, which the integration notes publish.
 
-The insertion delay of ``core_clk`` is about 250 ps at the typical corner
-(334 ps slow, 206 ps fast). Its clock pin is on the west edge, and the tree
+The insertion delay of ``core_clk`` is about 227 ps at the typical corner
+(303 ps slow, 185 ps fast) on the layout of release 1.1, against 253 ps in
+release 1.0. Its clock pin is on the west edge, and the tree
 reaches 11,700 registers, 74 clock gates and 18 macros across the 383 um
 core, through four to eight buffer levels above each clock gate or leaf
 and one to three below. A gated branch adds the gate and its own buffer,
 75 to 87 ps at the slow corner, which the tree builder balances against the
 ungated leaves only coarsely, so the latest registers (the capture and
-address registers of the pair channels) arrive up to 80 ps after the mean.
+address registers of the pair channels) arrive up to 98 ps after the mean
+at the slow corner (121 ps from the earliest to the latest register).
 ``reg_clk`` drives the 124 registers of the register interface, a far
-smaller tree, and gets a chain of 12 buffers at its pin so that its mean
+smaller tree, and gets a chain of 11 buffers at its pin so that its mean
 arrival matches that of ``core_clk`` and the two related clocks stay
 aligned at the registers. The macros take their clock 37 to 70 ps ahead of
 their channel flops at the fast corner, where their 50 ps input hold binds,
@@ -508,28 +510,36 @@ takes 4,000 cycles at LANES = 1 against the bound of 4,096), and LANES = 2
 comes nearer the planned 83,000 cells. The cell count of each unit is kept
 in the run records.
 
-The layout adds cells at every stage. On the signed-off layout (commit
-854c73d) the classes are:
+The layout adds cells at every stage. Release 1.1 holds the placed cells
+(taps, fill and macros aside) to at most 100,000, about 10% over the
+synthesized netlist; it is the project's goal ``placed_cells`` in the
+sign-off configuration. On the layout of release 1.1 (commit 204bac9) the
+classes are:
 
 ===================================  ==========  ==========  ==========
 Class                                Synthesis   Placement   Final
 ===================================  ==========  ==========  ==========
-logic                                78,920      74,714      71,236
+logic                                78,920      74,714      74,706
 flops and clock gates                11,896      11,896      11,896
 scan-enable tree and scan ports      0           574         574
 port buffers                         0           784         784
-placement repair buffers             0           328         321
-clock-tree buffers and pads          0           0           787
-hold buffers, scan inputs            0           0           4,081
-hold buffers, functional inputs      0           0           3,557
-setup repair                         0           9,245       18,318
-total, taps and macros aside         90,816      97,541      111,554
+placement repair buffers             0           328         312
+scan hop buffers                     0           0           407
+clock-tree buffers and pads          0           0           764
+hold buffers, scan inputs            0           0           199
+hold buffers, functional inputs      0           0           731
+setup repair                         0           9,245       9,214
+total, taps and macros aside         90,816      97,541      99,587
 ===================================  ==========  ==========  ==========
 
-Setup repair on the global routes adds 8,441 cells, and hold buffers on
-scan hops between clock branches 3,412. Stitching each chain again branch
-by branch after the tree removed 3,631 scan hold buffers and 4,502 cells in
-a trial, and is the next layout change.
+Release 1.0 (commit 854c73d) had 111,554: its setup repair grew to 18,318
+cells after placement (8,441 of them on global routes, most on the lane
+rotators' product paths), and it kept 7,638 hold buffers, 4,081 of them on
+scan hops between clock branches. Release 1.1 stitches the chains by clock
+branch after the tree, repairs setup after placement only on failing
+paths, a few cells at a time, lets hold repair take the kit's delay cells,
+and takes out the hold buffers that extraction shows in excess. The cell
+record gives each step with its trial.
 
 Floorplan
 ---------

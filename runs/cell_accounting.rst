@@ -112,3 +112,176 @@ the layout of a503487). The port buffers (784) are one buffer on each
 functional input and output port. Clock
 pads and the reg_clk delay chain are the planned offsets of the clock-tree
 record. Fill and decap cells are left out of every count.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL, the synthesized netlist (90,816 cells), the
+outline, the floorplan and the placement of 1.0, and changes what comes
+after placement. Each change was judged on the router's extraction at 8
+threads, and the layout is that of commit 204bac9. The figures below are
+the flow's, from that commit's build; the sign-off figures are in
+``runs/signoff_final.rst``.
+
+Where the repair cells went in 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/repair_kinds.py`` sums the router's own repair lines in each stage
+log. On the 1.0 flow (rebuilt here from 2f50f7c with ``SCAN_RESTITCH=0``,
+which gives 1.0's 111,554 cells):
+
+=====================================  =========  ===========  ======  ======
+Repair                                 placement  tree repair  route   ECO
+=====================================  =========  ===========  ======  ======
+setup ends failing when repair begins  853        238          979     36
+buffers inserted by setup repair       4,050      0            6,607   956
+buffers removed by setup repair        4,037      0            3,261   779
+cells resized by setup repair          28,013     11,841       37,931  15,098
+of these, threshold swaps              0          0            0       0
+pin swaps                              715        9            5,370   30
+cones of logic rebuilt                 966        386          2,675   45
+design-rule buffers (slew, load)       606        0            2       0
+port buffers                           784        0            0       0
+hold buffers inserted                  0          4,237        1,981   1,452
+clock pads (ECO)                       0          0            0       27
+hold buffers taken out (ECO trim)      0          0            0       0
+delay cells put back (ECO)             0          0            0       0
+=====================================  =========  ===========  ======  ======
+
+``scripts/cell_classes.py --units`` follows each setup repair cell through
+logic to the registers, macros and ports that it reaches. On the final 1.0
+layout, 10,916 of the 18,318 setup repair cells reach only the lane
+rotators' product registers (``u_backend.g_lane[*].g_stream[*].u_rotator``),
+1,430 the unmapping lanes that feed them, and 3,170 reach several units.
+At placement the rotators already draw 3,317 of 9,245.
+
+The route stage started from 979 failing ends on global routes, nearly all
+rotator products, and its full setup repair at high effort inserted 6,607
+buffers, removed 3,261 and rebuilt 2,675 cones. The cause lies in the
+repair's settings more than in the estimates: the tree stage's repair
+begins with a step that sizes every cell for slack and area together
+(the router's note says most of them lie on paths that met), which on this
+layout resized 11,841 cells and left 1,000 or so ends a few picoseconds
+short, where it had begun with 238. Each later stage then buffered those
+near misses again, with its own margin of 1 to 1.5% of the period. The
+starting figure on global routes was about the same with and without that
+step (-77.3 and -70.8 ps, both at scan and port paths), so the global-route
+parasitics alone do not explain the 8,441 cells. The layers of the long
+transport nets from the lower bank row were not examined separately. No
+repair against crosstalk runs in either flow.
+
+What changed
+~~~~~~~~~~~~
+
+- **Scan chains stitched by clock branch** after the tree (3abdbbd,
+  204bac9), with the two branches nearest the clock's mean at each chain's
+  ends, as the third trial above; hops longer than 25 um get a buffer
+  beside the launching flop (407), so that a hop across the die no longer
+  loads a functional output. The first version rewired a functional
+  inverter at chain 0's ``scan_out`` tap, which the RTL equivalence proof
+  caught (INCONCLUSIVE, 35 outputs differing under its register pairing);
+  3abdbbd keeps that net and the proof reads EQUIVALENT.
+- **Setup repair after placement a few cells at a time** (f2026ac, 8ee2729):
+  the tree stage, the global routes and the ECO repair only failing paths,
+  step by step, and threshold swaps are allowed in the ECO alone.
+- **Hold repair with the kit's delay cells** (8ee2729): HB1xp67 to HB4xp67,
+  which the platform's ``*xp*`` exclusion bars elsewhere, are freed during
+  hold repair only, so one delay cell stands for several buffers.
+- **Hold buffers trimmed on extracted wires** (8ee2729): the hold repair runs
+  on placement and global-route estimates, which at the fast corner read
+  hold worse than extraction. After the last ECO round the flow takes out,
+  from each chain's end, the buffers whose own extracted delay fits in the
+  slack beyond the 5 ps margin and a 3 ps guard (1,977), reroutes, and puts
+  a delay cell back at each end that extraction then reads under the margin
+  (5).
+
+On that layout the repairs did:
+
+=====================================  =========  ===========  =====  =====
+Repair                                 placement  tree repair  route  ECO
+=====================================  =========  ===========  =====  =====
+setup ends failing when repair begins  853        171          95     195
+buffers inserted by setup repair       4,050      0            0      0
+buffers removed by setup repair        4,037      0            0      0
+cells resized by setup repair          28,013     0            68     399
+of these, threshold swaps              0          0            0      251
+pin swaps                              715        0            54     0
+cones of logic rebuilt                 966        0            0      0
+design-rule buffers (slew, load)       606        0            26     0
+port buffers                           784        0            0      0
+hold buffers inserted                  0          873          1,095  934
+clock pads (ECO)                       0          0            0      9
+hold buffers taken out (ECO trim)      0          0            0      1,977
+delay cells put back (ECO)             0          0            0      5
+=====================================  =========  ===========  =====  =====
+
+and the classes by stage are:
+
+===================================  =========  =========  ==========  ===========  =========  =========
+Class                                synthesis  placement  clock tree  tree repair  route      ECO
+===================================  =========  =========  ==========  ===========  =========  =========
+logic                                78,920     74,714     74,706      74,706       74,706     74,706
+flops                                11,822     11,822     11,822      11,822       11,822     11,822
+clock gates                          74         74         74          74           74         74
+scan-enable tree                     0          546        546         546          546        546
+scan port buffers                    0          28         28          28           28         28
+port buffers                         0          784        784         784          784        784
+placement repair buffers             0          328        286         286          312        312
+scan hop buffers                     0          0          407         407          407        407
+clock-tree buffers                   0          0          754         754          754        754
+clock pads                           0          0          0           0            0          10
+useful-skew pads                     0          0          0           0            0          0
+hold buffers, scan inputs            0          0          0           95           330        199
+hold buffers, functional inputs      0          0          0           778          1,638      731
+setup repair                         0          9,245      9,214       9,214        9,214      9,214
+taps                                 0          12,675     12,675      12,675       12,675     12,675
+macros                               18         18         18          18           18         18
+placed cells, taps and macros aside  90,816     97,541     98,621      99,494       100,615    99,587
+fill and decap (left out)            0          0          0           0            1,451,405  1,453,523
+===================================  =========  =========  ==========  ===========  =========  =========
+
+The 407 scan hop buffers are counted apart. Setup repair stays at the 9,245
+cells of placement less those that the tree stage's restitch freed (31),
+and 3,491 of them reach the rotators.
+
+Trials
+~~~~~~
+
+Each row is the 1.0 flow at 2f50f7c with the changes named, in a worktree
+with the changes uncommitted, run to the routed layout at 8 threads and
+read on the router's extraction. Cells are placed cells with taps and
+macros aside.
+
+==============================================  =========  ===============  =======
+Trial                                           Placed     Setup / hold     SLVT
+                                                cells      WNS, ps
+==============================================  =========  ===============  =======
+1.0 (``SCAN_RESTITCH=0``)                       111,554    +1.5 / +7.3      17.9%
+restitch                                        106,108    +8.8 / +7.6      18.2%
+restitch, synthesis at high effort              103,366    -27.5 / +6.1     --
+restitch, few-cells repair after placement,     101,745    -1.7 / +6.4      18.8%
+threshold swaps in the ECO
+the same with hop buffers                       102,310    +3.8 / +6.4      18.9%
+restitch, few-cells repair at placement too     stopped    -116.6 at        --
+                                                           placement
+the same, threshold swaps also at placement     102,811    +0.5 / +2.6      23.4%
+high-effort synthesis with few-cells repair     98,877     -22.4 / +5.7     13.4%
+and swaps after placement
+the same with full repair and swaps on          102,081    +6.5 / +6.4      35.7%
+global routes
+restitch, few-cells repair after placement,     105,308    -32.9 / +6.5     --
+trees below the gates built first
+hop buffers, few-cells, ECO swaps, trim of      99,979     +3.7 / -1.5      --
+hold buffers by a fixed 12 ps step
+the same with delay cells, trim by each         99,587     +3.0 / +5.8      19.4%
+buffer's delay and delay cells put back (1.1)
+1.1 without the restitch                        100,828    -14.4 / +5.0     --
+==============================================  =========  ===============  =======
+
+A dash means that the figure was not read. High-effort synthesis gave
+86,877 cells against 90,816, but its rotator products missed by 60 ps on
+global routes, and neither the few-cells repair nor buffering closed them
+within the SLVT cap. Threshold swaps on global routes closed timing but
+took the SLVT share to 35.7%, over the cap. The fixed-step trim left one
+scan input at -1.1 ps; trimming by each buffer's measured delay and putting
+delay cells back where extraction reads under the margin fixed that.

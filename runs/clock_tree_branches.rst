@@ -72,3 +72,74 @@ Left for a later change: buffers placed by script from the west-edge clock
 pins along the logic strip into each pair channel, with the channel's gates
 as their only loads, so that the gates are balanced with their own delay
 counted.
+
+Release 1.1
+-----------
+
+Release 1.1 asked for a ``core_clk`` register spread of at most 50 ps at
+the slow corner on the routed layout, before and after the ECO's clock
+pads. It was not met.
+
+Attempt: trees below the gates first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder counts the delay behind a sink only where the tree below
+it already stands. The trial built the trees on the 74 gated clock nets
+first (``clock_tree_synthesis -clk_nets`` on each gate's output net,
+deepest gates first), and then the trees on ``core_clk`` and ``reg_clk``,
+which take the nets behind the gates as they stand. It ran on 2f50f7c with
+the chains restitched and the setup repair after placement in few-cells
+mode, to the routed layout at 8 threads, with the change uncommitted.
+
+The trees below the gates came out from 5.7 ps (gates with one or two
+registers) to 202.5 ps (gates of over a thousand registers). At placement
+the builder then reported ``core_clk`` at 275.8 to 348.4 ps (72.6 ps of
+skew) against 320.8 to 403.7 ps (82.9 ps) when it builds all in one call.
+
+=========================================  ==============  ==============  ==============
+Figure (routed, router's extraction)       1.0             Gates first     1.1 (204bac9)
+                                           (2f50f7c,       (trial)
+                                           restitch off)
+=========================================  ==============  ==============  ==============
+core_clk mean, slow / typical / fast ps    333.6 / 251.8   291.9 / 226.1   301.7 / 225.9
+                                           / 206.3         / 191.8         / 183.6
+core_clk min to max, slow ps               294.5 to 412.9  247.4 to 353.8  278.2 to 399.3
+core_clk spread, slow ps, final            118.4           106.4           121.1
+core_clk spread, slow ps, before the ECO   --              --              124.3
+reg_clk mean, typical ps                   248.1           237.6           235.6
+Port-register skew, slow / fast ps         15.7 / 15.7     17.2 / 13.8     13.5 / 10.3
+Hold buffers (scan and functional)         7,638           6,809           930
+Setup repair cells                         18,318          9,214           9,214
+Placed cells, taps and macros aside        111,554         105,308         99,587
+Setup / hold WNS at the router, ps         +1.5 / +7.3     -32.9 / +6.5    +3.0 / +5.8
+Clock-tree power, vectorless, mW           9.72            13.09           10.11
+=========================================  ==============  ==============  ==============
+
+The power row is the router's estimate at the typical corner with every
+input toggling in a fifth of the cycles (``report_power`` on the final
+database and SPEF), so only its differences mean anything. The 1.0 column
+is the 1.0 flow rebuilt here, which gives 1.0's layout.
+
+The trial lowered the insertion delay by about 40 ps at the slow corner and
+the spread by 12 ps, but the latest registers moved: pair 2's valid gate
+(two registers) came last at 394.4 ps and the small wait gates of the
+phasor generators at 344 to 352 ps, because the builder treated a gate
+with a tree of 6 ps as a late sink. Clock power rose by a third, the hold
+buffers nearly doubled against the same flow with one call (3,422), and
+setup ended at -32.9 ps. It was not kept.
+
+Where the spread of 1.1 comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-branches`` on 204bac9: 11,082 of the 11,696 ``core_clk``
+registers arrive within 278 to 310 ps at the slow corner. The late ones
+are all behind pair-channel and phasor gates: pair 2's address, capture
+and valid gates (88 registers, 389 to 399 ps, gate inputs at 321 to 365
+ps against 250 to 270 ps for the other pairs), pair 1's and pair 3's
+capture gates (128 registers, 350 to 356 ps), and 506 more registers from
+320 to 350 ps. To meet 50 ps, pair 2's gates would need their inputs some
+70 ps earlier, which the tree's leaf above them does not reach; moving
+them up the tree failed before (above). Neither a scripted trunk into the
+pair channels nor balancing early branches down was tried. The restitched
+chains no longer depend on the spread: only 199 scan inputs keep hold
+buffers.
