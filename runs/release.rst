@@ -1,5 +1,45 @@
-Release run of 1.0
-==================
+Release runs
+============
+
+Release 1.1
+-----------
+
+Run release-3. A clean clone of main at commit 8cc3f3f, with an empty
+build folder, then::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which built the flow from synthesis to GDS at 8 threads, ran ``signoff run
+signoff/ndpsync.toml -j 8 --release`` and every script of ``make
+routed-checks``. ``make`` exited 0 after 90 min. Commit 8cc3f3f changes no
+file that the layout is built from since 204bac9, the commit that the
+record run (route-16) signed off, and ``signoff/pending`` is empty. The
+fresh build's routed DEF, final netlist and SPEF are byte for byte those
+of the record run's build and of the working tree's.
+
+The sign-off command's last line read::
+
+   SIGNOFF PASS ndpsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record comparison, the goals and the lock::
+
+   pass listed : 0 figures are not in runs/signoff.csv (--record writes them)
+   pass measured : 0 recorded figures were not measured
+   pass setup_slack_ns : 0.008467, recorded as 0.008467 (within 0.0142)
+   pass hold_slack_ns : 0.003168, recorded as 0.003168 (within 0.0142)
+   pass power_mw : 116.52, recorded as 116.52 (within 2.33)
+   pass wire_length_um : 9.4368e+05, recorded as 9.4368e+05 (within 1.89e+04)
+   pass placed_cells : 99587 (at most 1e+05)
+   pass die_area_um2 : 1.0765e+05 (at most 1.077e+05)
+   pass files : 0 of 65 locked files are missing or changed
+
+The record comparison passed 21 of 21 figures, and the goals 7 of 7. The
+project's scripts in the same ``make`` printed the record run's lines
+(latency 11 cycles, reset-X pass, 16 chains shifting 2,372 cycles, read
+data 106.0 um, SLVT 19.4%, 826 pins in order, clock slew pass).
+
+Release 1.0
+-----------
 
 Run release-2. A clean clone of main at commit 71a16a7, with an empty
 build folder, then::
@@ -28,8 +68,8 @@ in ``runs/signoff.csv``. Against the record run it adds two checks,
 ``goals`` and ``record``; ``record`` was not applicable there, because that
 run wrote the record.
 
-Excerpts
---------
+Excerpts of 1.0
+~~~~~~~~~~~~~~~
 
 The record comparison and the goals::
 
@@ -72,7 +112,7 @@ The latency script (11 cycles, bound 12), the reset-X script on the RTL and
 on the final netlist, and the floorplan script passed as well.
 
 What the pass leaves as estimates
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run's notes are those of the record run: the macros have typical-only
 timing views and power from Liberty plus the assumed figure, so their
@@ -84,7 +124,7 @@ more draws); 2,137 of 40,496 RTL compare points rest on 20,000 random
 cycles; one control mutant survives (``doc/verification.rst``).
 
 The earlier attempt
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Run release-1 started the same command in the record run's clone, brought
 to commit 7d06f8b, at 00:03 on the previous day. It had passed 21 checks
