@@ -168,6 +168,38 @@ proc retap {entry clock shift corner {no_later 0}} {
     return [list [$net getName] $arrival $wanted]
 }
 
+# Moves a macro's clock entry up its branch as retap does, but through a buffer of its own that stands beside
+# the driver of the net it taps, so that the tapped net takes one pin and no long wire: tapped directly, the
+# wire to the macro loaded the upper nets and delayed the register branches below them. A buffer of an
+# earlier pass is moved up in its place.
+proc retap_isolated {entry clock shift corner} {
+    global macro_clock_buffer macro_tap_delay
+    set driver [[$entry getNet] getFirstOutput]
+    if {[string match macro_tap* [[$driver getInst] getName]]} {
+        return [retap [[$driver getInst] findITerm A] $clock $shift $corner]
+    }
+    set wanted [expr {[clock_arrival [iterm_pin $driver] $corner] - $shift}]
+    set best ""
+    foreach net [ungated_ancestors $entry $clock] {
+        set arrival [expr {[clock_arrival [iterm_pin [$net getFirstOutput]] $corner] + $macro_tap_delay}]
+        if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} { set best [list $net $arrival] }
+    }
+    if {$best eq ""} { return [list [[$entry getNet] getName] [clock_arrival [iterm_pin $driver] $corner] $wanted] }
+    lassign $best net arrival
+    set name macro_tap_[incr ::macro_taps]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
+    set own [odb::dbNet_create [block] $name]
+    $own setSigType CLOCK
+    $entry disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $own
+    $entry connect $own
+    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    return [list [$net getName] $arrival $wanted]
+}
+set ::macro_taps 0
+
 # delays the edge at some clock pins by a chain of buffers in front of them, each stage timed on estimated
 # wires against the edge before the first; the macros' 25 fF clock pins take a larger buffer
 proc pad_clock {iterms delay corner {master ""}} {
@@ -251,7 +283,7 @@ proc steer_macros {offset corner tolerance passes moves} {
                 while {[string match clock_pad* [$buffer getName]]} {
                     set buffer [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
                 }
-                lassign [retap [$buffer findITerm A] core_clk $late $corner] tap arrival wanted
+                lassign [retap_isolated [$buffer findITerm A] core_clk $late $corner] tap arrival wanted
                 puts [format "macro clock %s, pass %d: late by %.1f ps, tap %s at %.1f ps (wanted %.1f ps)" \
                     [$macro getName] $pass $late $tap $arrival $wanted]
             } else {

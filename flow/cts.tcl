@@ -12,6 +12,14 @@ clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# gated branches evened out against the rest
+# The tree builder takes a clock gate's pin as a leaf, so the gate and the tree below it came on top of a
+# full branch: the small pair-channel groups arrived up to 124 ps after the earliest registers on the
+# routed layout of release 1.1's first candidate. The router's own tree repair, run here before the
+# branches are used for anything else, balances them with that delay counted.
+run_hook tree_repair
+estimate_parasitics -placement
+
 # scan chains by clock branch, where the build asks for it (make SCAN_RESTITCH=1)
 # Stitched by location before the tree, one hop in six joins two branches and needs hold buffers.
 if {[string trim [read_file_text $build_dir/scan_restitch.flag]] eq "1"} {
@@ -26,9 +34,11 @@ foreach clock {core_clk reg_clk} { steer_port_registers $clock fast $port_skew_m
 
 # macro clocks ahead of their flops
 # The tree builder balances the macros with the flops. Each macro's leaf buffer is then fed from a higher
-# net of its own branch, so that the edge comes macro_clock_offset ahead of the channel flops at the fast
-# corner, where the macros' hold binds. A leaf that also drives flops gives its macros a buffer of their own
-# first. The ECO stage pads macros that end early on extracted wires.
+# net of its own branch, through a buffer beside that net's driver, so that the edge comes macro_clock_offset
+# ahead of the channel flops at the fast corner, where the macros' hold binds. Fed directly, the wires to
+# the macros loaded the upper nets and made the pair-channel registers below them 29 ps later. A leaf that
+# also drives flops gives its macros a buffer of their own first. The ECO stage pads macros that end early on
+# extracted wires.
 set leaves {}
 foreach macro [concat [macros_of fakeram7_256x256] [macros_of fakeram7_128x64]] {
     dict lappend leaves [[[$macro findITerm clk] getNet] getName] $macro

@@ -72,6 +72,8 @@ set place_density 0.62
 # clock tree
 set macro_clock_offset 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# delay of the buffer that a macro's clock takes from the net that it taps, as first guessed
+set macro_tap_delay 15
 set reg_clock_buffer BUFx4f_ASAP7_75t_L
 set reg_clock_step 15
 # The ECO pads port-register groups to within 6 ps of the mean, well inside the 35 ps bound, because

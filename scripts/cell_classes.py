@@ -27,7 +27,7 @@ PATTERNS = [
     (r"^scan_hop_buffer_", "scan hop buffers"),
     (r"^(input|output)\d+$", "port buffers"),
     (r"^(load_slew|max_cap|max_length|wire|fanout)\d+$", "placement repair buffers"),
-    (r"^(clkbuf_|clkload|macro_clock_buffer_|reg_clk_delay)", "clock-tree buffers"),
+    (r"^(clkbuf_|clkload|macro_clock_buffer_|macro_tap_|reg_clk_delay)", "clock-tree buffers"),
     (r"^clock_pad", "clock pads"),
     (HOLD, "hold"),
     (r"^(rebuffer|split|remap|clone|gate_clone)\d+$", "setup repair"),
