@@ -188,7 +188,8 @@ proc retap_isolated {entry clock shift corner} {
     lassign $best net arrival
     set name macro_tap_[incr ::macro_taps]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
-    set own [odb::dbNet_create [block] $name]
+    # a net of the instance's own name would clash with it in the Verilog netlist
+    set own [odb::dbNet_create [block] ${name}_clock]
     $own setSigType CLOCK
     $entry disconnect
     [$buffer findITerm A] connect $net
