@@ -111,6 +111,7 @@ routed-checks:
 	python3 scripts/check_pins.py $(ROUTED_DEF) flow/pin_order.txt || status=1; \
 	python3 scripts/check_floorplan.py $(ROUTED_DEF) flow/settings.tcl || status=1; \
 	python3 scripts/check_clock_slew.py $(BUILD)/reports/6_final_clock_tree.rpt || status=1; \
+	python3 scripts/check_netlist.py --names $(FINAL_NETLIST) || status=1; \
 	exit $$status
 
 # what the top's owner receives, and all that the folder keeps
@@ -185,6 +186,7 @@ checks: check-latency check-reset-x check-scan check-slvt check-floorplan
 
 check-routed:
 	python3 scripts/check_routed.py $(ROUTED_DEF) $(BUILD)/reports/6_final_drc.rpt $(BUILD)/reports/6_final_timing.rpt
+	python3 scripts/check_netlist.py --names $(FINAL_NETLIST)
 
 ci:
 	signoff run signoff/ndpsync.toml --only lock,design,bench,coverage,mutants -j 8

@@ -86,3 +86,10 @@ compares the LEF abstract and the Liberty views with the routed layout and
 failed on a copy with one pin moved and one renamed (see the run record on
 the hand-off views). ``scripts/drc_windows.py``, which counts the DRC
 windows that several runs covered, stops on a marker line it cannot read.
+``scripts/check_netlist.py --names``, in CI and the routed checks, fails
+where an instance of the final netlist shares its name with a net or port,
+which a Verilog reader refuses. The netlist of commit 8dd1e76 had 18 such
+names (the isolated macro taps), and the sign-off command's netlist reader
+stopped on them, while the RTL equivalence proof read it and passed. The
+check failed on that netlist, on ``tests/cases/netlist_name_clash_bad.v``
+and on a declaration of two names in one line, which it cannot read.
