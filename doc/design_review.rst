@@ -7,7 +7,7 @@ added three cases (R11 to R13) and found two of the first review's faults
 (R1 and R7) still in the plan's memories table. A reading of the layout
 records after the first whole sign-off pass added R14 to R21, which concern
 the layout and its records rather than the plan, and the area recovery of
-release 1.1 added R22 to R26. Each row gives the failing case, its
+release 1.1 added R22 to R27. Each row gives the failing case, its
 severity, the change made to the plan, and the run or script that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -210,15 +210,15 @@ Bench runs are named by their ``+test`` argument.
      - the goals check of the whole run
    * - R22
      - Release 1.1 builds the trees with a lower insertion delay (``core_clk``
-       mean at typical 227.2 ps at sign-off against 253.0 ps in 1.0), so
+       mean at typical 222.9 ps at sign-off against 253.0 ps in 1.0), so
        a top balanced to 1.0's views would clock the block's port
-       registers some 26 ps off its own.
+       registers some 30 ps off its own.
      - serious
      - The integration notes and the hand-off views are rebuilt from the 1.1
        layout and give the insertion delay per corner; the views' check
        compares them with the routed layout.
-     - the port-register skew and clock checks of the 1.1 record run;
-       ``make handoff-check``
+     - the port-register skew and clock checks of the 1.1 record run
+       (route-18: 16.4 ps against 35.45 ps); ``make handoff-check``
    * - R23
      - The chains are stitched again by clock branch after the tree, so the
        scan order that the tester's patterns assume changes, although each
@@ -244,9 +244,9 @@ Bench runs are named by their ``+test`` argument.
      - Threshold swaps in the ECO move leakage, and faster cells move hold
        at the fast corner.
      - moderate
-     - Swaps are allowed in the ECO alone and on failing paths only (251
-       cells; SLVT 19.4% after the ECO, 18.9% before it); hold repair follows in
-       each round.
+     - Swaps are allowed in the ECO alone and on failing paths only (175
+       cells on 8f1cc27; SLVT 19.5% after the ECO, 19.1% before it); hold
+       repair follows in each round.
      - the SLVT check of the routed checks; hold at the fast corner and the
        power check of the 1.1 record run
    * - R26
@@ -256,9 +256,30 @@ Bench runs are named by their ``+test`` argument.
        HB4xp67) are cells that the platform bars elsewhere.
      - moderate
      - A final pass reads extraction again and puts a delay cell back at
-       every end under the 5 ps margin (5 on 1.1); the router's and the
+       every end under the 5 ps margin (13 on 1.1); the router's and the
        sign-off DRC judge the delay cells.
-     - hold at the fast corner and the DRC of the 1.1 record run (route-16:
-       hold +3.2 ps, against +7.2 ps in 1.0; 0 markers outside stock
+     - hold at the fast corner and the DRC of the 1.1 record run (route-18:
+       hold +3.7 ps, against +7.2 ps in 1.0; 0 markers outside stock
        rules). The smaller hold margin is left to the top, as the
        integration notes say.
+   * - R27
+     - The router's tree repair retunes the tree with no look at the data
+       paths, and the isolated macro taps move each macro's clock: the
+       insertion delay that the top aligns to moves again, the macros'
+       lead over their channel flops (where their input hold binds) may
+       shrink, and a repair judged by skew alone may cost setup or hold.
+       The taps' first names also clashed with their nets in the final
+       netlist.
+     - serious
+     - The tree repair runs once, right after the tree, before the chains,
+       the port registers and the macros are placed on it; the macros are
+       steered after it as before, and the ECO pads those that end early.
+       The integration notes give the new insertion delay per corner. The
+       taps' nets are named apart (8f1cc27), and CI checks every final
+       netlist for such a clash.
+     - the 1.1 record run (route-18: setup +10.4 ps, hold +3.7 ps, the
+       macro paths in the slack and macros checks, port-register skew
+       16.4 ps); ``make clock-report`` (macros 28.5 to 69.7 ps ahead of
+       their channel flops at the fast corner); ``make clock-branches``
+       (48.4 ps before the ECO, 48.3 ps after it);
+       ``scripts/check_netlist.py --names`` in CI

@@ -5,8 +5,8 @@ ndpsync is handed over as one flat hard macro of 387.45 x 277.83 um with
 18 SRAM macros inside, routed on M1 to M7 with its supply pins on M9. It has
 no hardened partition inside, so its sign-off timing is already flat and
 the top times it from the views listed at the end. The figures below are
-from the layout that commit 204bac9 builds, the layout of release 1.1 and
-of its whole sign-off run (route-16) named in the README. Release 1.0's
+from the layout that commit 8f1cc27 builds, the layout of release 1.1 and
+of its whole sign-off run (route-18) named in the README. Release 1.0's
 figures (commit 854c73d) are given beside them where they moved.
 
 Clocks
@@ -23,20 +23,23 @@ count from.
 Corner      ``core_clk``    ``reg_clk``     Port-register skew  Port-register skew
             mean arrival    mean arrival    ``core_clk``        ``reg_clk``
 ==========  ==============  ==============  ==================  ==================
-slow        303.1 ps        320.4 ps        12.3 ps             2.8 ps
-typical     227.2 ps        234.7 ps        10.5 ps             3.1 ps
-fast        185.0 ps        184.7 ps        9.7 ps              3.5 ps
+slow        294.7 ps        321.0 ps        16.4 ps             2.5 ps
+typical     222.9 ps        235.1 ps        13.0 ps             2.9 ps
+fast        183.3 ps        185.0 ps        11.9 ps             3.4 ps
 ==========  ==============  ==============  ==================  ==================
 
 The figures are the sign-off command's, read on its own extraction in the
-whole run of 204bac9. The top's tree must reach the block's two clock pins
+whole run of 8f1cc27. The top's tree must reach the block's two clock pins
 at the same time. The top's registers that talk to the block should be
-clocked about 227 ps after those pins at the typical corner, the block's
-insertion delay, so that they meet the block's port registers on one edge.
-Release 1.1 moved the insertion delay: release 1.0 read 334.5, 253.0 and
-207.6 ps for ``core_clk`` at the slow, typical and fast corners, so a top
-balanced to 1.0's views must be balanced again, some 26 ps earlier at the
-typical corner.
+clocked about 223 ps after those pins at the typical corner, the block's
+``core_clk`` insertion delay, so that they meet the block's port registers
+on one edge. The ``reg_clk`` registers' mean comes 12 ps later (235.1
+ps), and the register interface's budgets count from that mean. Release 1.1 moved the insertion delay: release 1.0 read
+334.5, 253.0 and 207.6 ps for ``core_clk`` at the slow, typical and fast
+corners, so a top balanced to 1.0's views must be balanced again, some
+30 ps earlier at the typical corner. A top balanced to the views of 1.1's
+first candidate (204bac9: 303.1, 227.2 and 185.0 ps) is 4 ps off at the
+typical corner and should take the 1.1 views.
 The port-register skew is the largest distance of a port-path register from its
 clock's mean, against a bound of 5% of each clock's period (35.45 ps and
 70.9 ps).
@@ -87,9 +90,9 @@ Supply and static drop
 
 The supply pins are the M9 straps, which run the full height of the die.
 The top's grid must join every strap on M9. With ideal supplies at every
-M9 strap, the sign-off command reads a static drop of 1.18% of VDD and
-1.04% of VSS inside the block at the workload's power (1.0: 1.12% and
-1.05%). The top's grid may therefore take up to 0.82% on VDD and 0.96% on
+M9 strap, the sign-off command reads a static drop of 1.11% of VDD and
+1.31% of VSS inside the block at the workload's power (1.0: 1.12% and
+1.05%). The top's grid may therefore take up to 0.89% on VDD and 0.69% on
 VSS before the block's pins, to stay within 2% per rail.
 
 Power
@@ -99,13 +102,13 @@ Power
 Part                                           Power mW
 =============================================  ==========
 SRAM macros, 18 (Liberty power and assumed)    103.75
-registers (sequential)                         5.64
-clock tree (buffers and clock gates)           4.56
-logic (combinational)                          2.58
-total                                          116.52
+registers (sequential)                         5.65
+clock tree (buffers and clock gates)           4.74
+logic (combinational)                          2.57
+total                                          116.70
 =============================================  ==========
 
-Power is the sign-off command's in the whole run of 204bac9 (1.0:
+Power is the sign-off command's in the whole run of 8f1cc27 (1.0:
 117.04 mW), at the
 typical corner in the func mode,
 with activity from the workload simulation (two lanes, every bandwidth,
@@ -160,13 +163,15 @@ whose four flops are not scanned. Each hop goes from QN to the next scan
 input, so the data is inverted at every flop. Every chain has an even
 number of flops. Chains 0 and 12 invert from end to end, because the
 path from their last flop to ``scan_out`` passes an inverter; the others
-do not (``scripts/check_scan.sh`` on the final netlist of 204bac9).
+do not (``scripts/check_scan.sh`` on the final netlist of 8f1cc27).
 
 From release 1.1 the chains are stitched again after the clock tree,
 clock branch by clock branch, so that a hop captures no later than it
 launches. Each chain keeps its flops and its length, but the order within
-it differs from 1.0's: test patterns must be generated from the 1.1 final
-netlist, whose chain order ``scripts/gate_netlist.py chains`` traces.
+it differs from 1.0's, and from that of 1.1's first candidate (204bac9),
+whose clock branches differ: test patterns must be generated from the 1.1
+final netlist of 8f1cc27, whose chain order ``scripts/gate_netlist.py
+chains`` traces.
 
 Macros
 ------
@@ -182,15 +187,15 @@ those views do.
 Margins inside the block
 ------------------------
 
-The worst slacks inside the block are +8.5 ps of setup (func mode, slow
-corner) and +3.2 ps of hold (fast corner, both modes), from the whole run
-of 204bac9 (1.0: +6.2 and +7.2 ps). They are read with the block's own
+The worst slacks inside the block are +10.4 ps of setup (func mode, slow
+corner) and +3.7 ps of hold (fast corner, both modes), from the whole run
+of 8f1cc27 (1.0: +6.2 and +7.2 ps). They are read with the block's own
 extraction, its ideal clock sources and its port budgets. Release 1.1
 takes out the hold buffers that the block's extraction shows beyond a
 5 ps margin at the router, so its hold margin at sign-off is smaller than
 1.0's. A top that times the block flat brings its own clock arrivals at
 the two clock pins and its own extraction around the macro, so it must
-time hold inside the block again there: 3.2 ps is all the hold margin that
+time hold inside the block again there: 3.7 ps is all the hold margin that
 the block keeps, and a top that reads hold inside a block some 4 to 6 ps
 worse than the block alone would need to pad the worst ends.
 

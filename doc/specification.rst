@@ -402,20 +402,24 @@ root with their rising edges aligned at the block's pins, so paths between
 the two domains are synchronous and timed, with no synchronizers. Both trees
 are built to the same insertion delay, which the integration notes publish.
 
-The insertion delay of ``core_clk`` is about 227 ps at the typical corner
-(303 ps slow, 185 ps fast) on the layout of release 1.1, against 253 ps in
+The insertion delay of ``core_clk`` is about 223 ps at the typical corner
+(295 ps slow, 183 ps fast) on the layout of release 1.1, against 253 ps in
 release 1.0. Its clock pin is on the west edge, and the tree
 reaches 11,700 registers, 74 clock gates and 18 macros across the 383 um
 core, through four to eight buffer levels above each clock gate or leaf
 and one to three below. A gated branch adds the gate and its own buffer,
-75 to 87 ps at the slow corner, which the tree builder balances against the
-ungated leaves only coarsely, so the latest registers (the capture and
-address registers of the pair channels) arrive up to 98 ps after the mean
-at the slow corner (121 ps from the earliest to the latest register).
+75 to 87 ps at the slow corner, which the tree builder takes as a plain
+leaf; the router's tree repair, run right after the tree, balances the
+gated branches with that delay counted, and each macro's clock is tapped
+from a higher net through a buffer of its own, so that its wire loads no
+register branch. The ``core_clk`` registers then lie within 48.4 ps of each
+other at the slow corner on the router's extraction (at most 50 ps), where
+1.1's first candidate spread over 124 ps.
 ``reg_clk`` drives the 124 registers of the register interface, a far
 smaller tree, and gets a chain of 11 buffers at its pin so that its mean
-arrival matches that of ``core_clk`` and the two related clocks stay
-aligned at the registers. The macros take their clock 37 to 70 ps ahead of
+arrival matches that of ``core_clk`` (within 12 ps at the typical corner)
+and the two related clocks stay aligned at the registers. The macros take
+their clock 28 to 70 ps ahead of
 their channel flops at the fast corner, where their 50 ps input hold binds,
 and hold repair buffers the macro inputs that still miss.
 
@@ -513,7 +517,7 @@ in the run records.
 The layout adds cells at every stage. Release 1.1 holds the placed cells
 (taps, fill and macros aside) to at most 100,000, about 10% over the
 synthesized netlist; it is the project's goal ``placed_cells`` in the
-sign-off configuration. On the layout of release 1.1 (commit 204bac9) the
+sign-off configuration. On the layout of release 1.1 (commit 8f1cc27) the
 classes are:
 
 ===================================  ==========  ==========  ==========
@@ -523,13 +527,13 @@ logic                                78,920      74,714      74,706
 flops and clock gates                11,896      11,896      11,896
 scan-enable tree and scan ports      0           574         574
 port buffers                         0           784         784
-placement repair buffers             0           328         312
-scan hop buffers                     0           0           407
-clock-tree buffers and pads          0           0           764
-hold buffers, scan inputs            0           0           199
-hold buffers, functional inputs      0           0           731
+placement repair buffers             0           328         313
+scan hop buffers                     0           0           430
+clock-tree buffers and pads          0           0           777
+hold buffers, scan inputs            0           0           177
+hold buffers, functional inputs      0           0           770
 setup repair                         0           9,245       9,214
-total, taps and macros aside         90,816      97,541      99,587
+total, taps and macros aside         90,816      97,541      99,641
 ===================================  ==========  ==========  ==========
 
 Release 1.0 (commit 854c73d) had 111,554: its setup repair grew to 18,318
@@ -539,7 +543,9 @@ scan hops between clock branches. Release 1.1 stitches the chains by clock
 branch after the tree, repairs setup after placement only on failing
 paths, a few cells at a time, lets hold repair take the kit's delay cells,
 and takes out the hold buffers that extraction shows in excess. The cell
-record gives each step with its trial.
+record gives each step with its trial; the first candidate of 1.1
+(204bac9) had 99,587 placed cells, and the balanced gated branches of
+8f1cc27 add 54.
 
 Floorplan
 ---------

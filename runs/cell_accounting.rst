@@ -119,8 +119,10 @@ Release 1.1
 Release 1.1 keeps the RTL, the synthesized netlist (90,816 cells), the
 outline, the floorplan and the placement of 1.0, and changes what comes
 after placement. Each change was judged on the router's extraction at 8
-threads, and the layout is that of commit 204bac9. The figures below are
-the flow's, from that commit's build; the sign-off figures are in
+threads. The first candidate of 1.1 was the layout of commit 204bac9, and
+the figures below up to "Tree repair" are the flow's from that commit's
+build. The layout of 1.1 is that of commit 8f1cc27, which changes only
+the clock tree stage (last part); the sign-off figures are in
 ``runs/signoff_final.rst``.
 
 Where the repair cells went in 1.0
@@ -274,14 +276,81 @@ trees below the gates built first
 hop buffers, few-cells, ECO swaps, trim of      99,979     +3.7 / -1.5      --
 hold buffers by a fixed 12 ps step
 the same with delay cells, trim by each         99,587     +3.0 / +5.8      19.4%
-buffer's delay and delay cells put back (1.1)
-1.1 without the restitch                        100,828    -14.4 / +5.0     --
+buffer's delay and delay cells put back
+(first candidate, 204bac9)
+the first candidate without the restitch        100,828    -14.4 / +5.0     --
+the first candidate with the tree repair        --         +7.8 / +5.1      --
+the same, tree repair at 40 ps, four rounds     --         +5.4 / +4.4      --
+the tree repair and isolated macro taps         99,641     +8.0 / +4.4      19.5%
+(1.1, 8dd1e76 and 8f1cc27)
 ==============================================  =========  ===============  =======
 
-A dash means that the figure was not read. High-effort synthesis gave
+The last three rows ran on dbc99c1 with the change named, uncommitted. A
+dash means that the figure was not read. High-effort synthesis gave
 86,877 cells against 90,816, but its rotator products missed by 60 ps on
 global routes, and neither the few-cells repair nor buffering closed them
 within the SLVT cap. Threshold swaps on global routes closed timing but
 took the SLVT share to 35.7%, over the cap. The fixed-step trim left one
 scan input at -1.1 ps; trimming by each buffer's measured delay and putting
 delay cells back where extraction reads under the margin fixed that.
+
+Tree repair (8f1cc27)
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 met its bound on the ``core_clk`` register spread with the
+router's tree repair right after the tree and with each macro's clock
+tapped through a buffer of its own (``runs/clock_tree_branches.rst``).
+Placement is unchanged, and the tree stage adds 18 clock buffers (the
+isolated macro taps, counted with the tree). 8dd1e76 gave the taps' nets
+the names of their buffers, which the sign-off command's netlist reader
+refused; 8f1cc27 renames them, and its build gave the same figures, tables
+and clock reports. The repairs did, from the logs of 8f1cc27's build at 8
+threads:
+
+=====================================  =========  ===========  =====  =====
+Repair                                 placement  tree repair  route  ECO
+=====================================  =========  ===========  =====  =====
+setup ends failing when repair begins  853        143          156    75
+buffers inserted by setup repair       4,050      0            0      0
+buffers removed by setup repair        4,037      0            0      0
+cells resized by setup repair          28,013     0            108    284
+of these, threshold swaps              0          0            0      175
+pin swaps                              715        0            57     0
+cones of logic rebuilt                 966        0            0      0
+design-rule buffers (slew, load)       606        0            27     0
+port buffers                           784        0            0      0
+hold buffers inserted                  0          733          1,187  828
+clock pads (ECO)                       0          0            0      5
+hold buffers taken out (ECO trim)      0          0            0      1,814
+delay cells put back (ECO)             0          0            0      13
+=====================================  =========  ===========  =====  =====
+
+and the classes by stage are:
+
+===================================  =========  =========  ==========  ===========  =========  =========
+Class                                synthesis  placement  clock tree  tree repair  route      ECO
+===================================  =========  =========  ==========  ===========  =========  =========
+logic                                78,920     74,714     74,706      74,706       74,706     74,706
+flops                                11,822     11,822     11,822      11,822       11,822     11,822
+clock gates                          74         74         74          74           74         74
+scan-enable tree                     0          546        546         546          546        546
+scan port buffers                    0          28         28          28           28         28
+port buffers                         0          784        784         784          784        784
+placement repair buffers             0          328        286         286          313        313
+scan hop buffers                     0          0          430         430          430        430
+clock-tree buffers                   0          0          772         772          772        772
+clock pads                           0          0          0           0            0          5
+useful-skew pads                     0          0          0           0            0          0
+hold buffers, scan inputs            0          0          0           79           283        177
+hold buffers, functional inputs      0          0          0           654          1,637      770
+setup repair                         0          9,245      9,214       9,214        9,214      9,214
+taps                                 0          12,675     12,675      12,675       12,675     12,675
+macros                               18         18         18          18           18         18
+placed cells, taps and macros aside  90,816     97,541     98,662      99,395       100,609    99,641
+fill and decap (left out)            0          0          0           0            1,452,027  1,453,980
+===================================  =========  =========  ==========  ===========  =========  =========
+
+The hold buffers after the ECO are 947 against 930 on the first candidate,
+the scan hop buffers 430 against 407 (the chains follow the new branches),
+and the setup repair cells stay at 9,214. Placed cells rose by 54 to
+99,641, within the 100,000 goal.

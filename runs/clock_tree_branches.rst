@@ -78,10 +78,11 @@ Release 1.1
 
 Release 1.1 asked for a ``core_clk`` register spread of at most 50 ps at
 the slow corner on the routed layout, before and after the ECO's clock
-pads. It was not met.
+pads. Its first candidate, the layout of 204bac9, did not meet it; the
+layout of 8f1cc27 does (below, "Tree repair and isolated macro taps").
 
-Attempt: trees below the gates first
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Attempt 1: trees below the gates first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree builder counts the delay behind a sink only where the tree below
 it already stands. The trial built the trees on the 74 gated clock nets
@@ -128,8 +129,8 @@ with a tree of 6 ps as a late sink. Clock power rose by a third, the hold
 buffers nearly doubled against the same flow with one call (3,422), and
 setup ended at -32.9 ps. It was not kept.
 
-Where the spread of 1.1 comes from
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Where the spread of the first candidate comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make clock-branches`` on 204bac9: 11,082 of the 11,696 ``core_clk``
 registers arrive within 278 to 310 ps at the slow corner. The late ones
@@ -143,3 +144,83 @@ them up the tree failed before (above). Neither a scripted trunk into the
 pair channels nor balancing early branches down was tried. The restitched
 chains no longer depend on the spread: only 199 scan inputs keep hold
 buffers.
+
+Attempt 2: tree repair and isolated macro taps (kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure in this part is the flow's at 8 threads in worktrees of
+dbc99c1 with the changes uncommitted, read as above, until the last table,
+which is the build of commit 8f1cc27. Its parent 8dd1e76 built the same
+layout with the taps' nets named as their buffers, which the sign-off
+command's netlist reader refused.
+
+The router has a tree repair of its own, which evens out a standing tree
+(``tools/hooks/tree_repair.tcl``). Run right after the tree is built, with
+the 50 ps bound and judged by skew alone, it took the ``core_clk``
+registers from 315.5 to 396.1 ps (80.5 ps) to 309.0 to 355.5 ps (46.5 ps)
+on placement estimates at the slow corner; judged by worst slack, its
+default, to 52.6 ps. Routed, the spread was 58.0 ps before the ECO and
+57.9 ps after it, with pair 2's address and capture registers still
+latest (331.5 ps). A bound of 40 ps with four rounds gave 59.4 ps routed.
+Estimating the tree's wires on M5 (``set_wire_rc -clock -layer M5``)
+changed nothing, because the router prices clock trunks by the layers that
+they will be routed on. Estimates from the extraction rules left the
+routed setup at -69.9 ps and were stopped.
+
+Printing the spread after each step of the tree stage showed where the
+other 28 ps came from:
+
+=====================================================  ===============
+Step of the tree stage (placement estimates, slow)     Spread, ps
+=====================================================  ===============
+tree built                                             80.5
+tree repair                                            46.5
+chains restitched, port registers steered              46.5
+macro clocks moved up their branches (two passes)      74.5
+the same, each through a buffer beside the tapped net  59.2
+=====================================================  ===============
+
+Each macro's leaf buffer was fed from a higher net of its branch, whose
+wire then had to reach the macro: pair 2's gates sit below
+``clknet_5_19_0_core_clk``, a BUFx3 net that took pair 2's two macro
+buffers, and their registers went from 355 to 384 ps. ``steer_macros`` now
+feeds each macro's buffer through a BUFx12f placed beside the driver of
+the net that it taps (``retap_isolated`` in ``flow/clock.tcl``), so that
+the tapped net takes one pin and no long wire; a second pass moves that
+buffer's input rather than stacking another. Running the tree repair
+again after the macros had been moved pulled them back and widened the
+spread to 88.9 ps, and on the routed layout in the ECO stage it either
+undid its round or widened the spread (``tools/README.rst``), so it runs
+once, in the tree stage.
+
+=========================================  ================  ================  ================
+Figure (routed, router's extraction)       First candidate   Tree repair       1.1 (8f1cc27)
+                                           (204bac9)         alone (trial)
+=========================================  ================  ================  ================
+core_clk mean, slow / typical / fast ps    301.7 / 225.9     293.0 / --        294.9 / 222.4
+                                           / 183.6           / 182.1           / 182.6
+core_clk min to max, slow ps, final        278.2 to 399.3    273.6 to 331.5    275.2 to 323.5
+core_clk spread, slow ps, before the ECO   124.3             58.0              48.4
+core_clk spread, slow ps, final            121.1             57.9              48.3
+reg_clk mean, typical ps                   235.6             --                235.7
+Port-register skew, slow / fast ps         13.5 / 10.3       --                16.4 / 10.8
+Hold buffers (scan and functional)         930               --                947
+Setup repair cells                         9,214             --                9,214
+Placed cells, taps and macros aside        99,587            --                99,641
+Setup / hold WNS at the router, ps         +3.0 / +5.8       +7.8 / +5.1       +8.0 / +4.4
+Clock-tree power, vectorless, mW           10.11             --                10.14
+=========================================  ================  ================  ================
+
+The power row is read as in the table above. The trial's means are those
+of ``make clock-branches`` before the ECO; a dash means that the figure
+was not read.
+
+On 8f1cc27 the latest registers are pair 1's address group (323.5 ps),
+pair 2's address group and pair 3's capture group (321.1 ps), and the
+earliest those of pair 4's capture gate (275.2 ps), so the bound holds
+with 1.6 ps to spare. The insertion delay fell by 7 ps at the slow corner
+and 3.5 ps at the typical one, and ``reg_clk`` kept its eleven delay
+stages, so it now comes 13.3 ps after ``core_clk`` at the typical corner
+(9.7 ps on the first candidate). The macros stay ahead of their channel
+flops at the fast corner by 28.5 to 69.7 ps (34.2 to 64.6 ps before).
+The sign-off figures of this layout are in ``runs/signoff_final.rst``.

@@ -7,8 +7,9 @@ hand-off scripts of the commit that adds this record. The hand-off stages
 and the check took 2 min 49 s. The faulty inputs below were tried on the
 layout of a503487 with the same check.
 
-Release 1.1: ``make handoff-check`` at 8 threads on the layout of 204bac9
-(the whole run route-16), with the hand-off scripts unchanged, read
+Release 1.1: ``make handoff-check`` at 8 threads on the layout of 8f1cc27
+(the whole run route-18), with the hand-off scripts unchanged, took 53 s
+and read the same as on the first candidate's layout (204bac9, route-16),
 ``handoff_compare: PASS: 0 differences``: 12 of 12 files present, die and
 828 pins equal to the routed DEF and database, and in each of the three
 Liberty views 826 ports, 816 with arcs (232 inputs with setup and hold, 2

@@ -1,10 +1,11 @@
 Release runs
 ============
 
-Release 1.1
------------
+Release 1.1, first candidate
+----------------------------
 
-Run release-3. A clean clone of main at commit 8cc3f3f, with an empty
+Run release-3, on the layout of 204bac9, which missed the 50 ps bound on
+the ``core_clk`` register spread and is not the release. A clean clone of main at commit 8cc3f3f, with an empty
 build folder, then::
 
    make signoff SIGNOFF_FLAGS=--release

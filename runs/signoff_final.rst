@@ -4,127 +4,163 @@ Whole sign-off of the routed layout
 Release 1.1
 -----------
 
-A clean clone of commit 204bac9 with an empty build folder, then ``make
+A clean clone of commit 8f1cc27 with an empty build folder, then ``make
 signoff SIGNOFF_FLAGS=--record``, which built the flow from synthesis to
 GDS at 8 threads and ran ``signoff run signoff/ndpsync.toml -j 8 --record``
-and every script of ``make routed-checks`` (run route-16). The pending list
-was empty. Both modes (``func`` and ``shift``) were timed at the slow,
-typical and fast corners. The whole ``make`` took 84 min with a CI run
-beside it, and exited 0. The sign-off command's last line read::
+and every script of ``make routed-checks`` (run route-18). The clone stood
+where the locked copy of the limits is found, and the pending list was
+empty. Both modes (``func`` and ``shift``) were timed at the slow, typical
+and fast corners. The whole ``make`` took 90 min, with a CI run beside it
+for the first 16, and exited 0. The sign-off command's last line read::
 
-   SIGNOFF PASS ndpsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ndpsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``record`` is not applicable because this run wrote ``runs/signoff.csv``;
-``lock`` is not applicable because the clone stood where the locked copy
-of the limits could not be found, so the lock was compared by ``signoff
-lock`` in the working tree and by the release run instead.
+``record`` is not applicable because this run wrote ``runs/signoff.csv``.
+
+The run before it, route-17 on 8dd1e76, was stopped after 30 minutes:
+the sign-off command's netlist reader refused the final netlist, in which
+the isolated macro taps shared their names with their output nets, and
+seven checks that read that netlist (rtl, structure, crossings, equiv,
+power, ir, gatesim) erred. 8f1cc27 renames the nets and builds the same
+layout otherwise.
 
 Excerpts
 --------
 
 Timing, the worst item of each kind::
 
-   pass setup/func/SS : 0.008467 ns (at least 0), u_backend.g_lane[1].u_unmap.g_part[0].g_stream[0].value[1]$_DFF_P_/QN to u_backend.g_lane[1].g_stream[0].u_rotator.real_imag[26]$_DFF_P_/D
-   pass output_setup/func/SS : 0.092299 ns (at least 0), u_control.address[10]$_DFF_P_/QN to s_fft_tready
-   pass hold/func/FF : 0.003168 ns (at least 0), u_backend.u_phasors.g_generator[1].u_phasor.result_im[2]$_DFF_P_/QN to u_backend.u_phasors.g_generator[1].g_wait[0].waiting[14]$_DFF_P_/D
-   pass setup/shift/SS : 3.6018 ns (at least 0), scan_in[1] to u_rotator.g_slot[2].slot_value[21]$_DFF_P_/SI
-   pass recovery/func/SS : 0.67362 ns (at least 0), core_rst_n to u_core_reset.sync_second$_DFF_PN0_/RESETN
+   pass setup/func/SS : 0.010374 ns (at least 0), u_backend.g_lane[0].u_unmap.g_part[1].g_stream[0].value[3]$_DFF_P_/QN to u_backend.g_lane[0].g_stream[0].u_rotator.imag_real[23]$_DFF_P_/D
+   pass output_setup/func/SS : 0.085149 ns (at least 0), u_control.address[10]$_DFF_P_/QN to s_fft_tready
+   pass hold/func/FF : 0.003688 ns (at least 0), u_backend.g_lane[0].g_stream[5].u_rotator.product_re[8]$_DFF_P_/QN to u_backend.u_output.spare_low[168]$_DFF_P_/D
+   pass setup/shift/SS : 3.5973 ns (at least 0), scan_in[3] to u_rotator.u_phasor.x_5[14]$_DFF_P_/SI
+   pass hold/shift/FF : 0.003688 ns (at least 0), u_backend.g_lane[0].g_stream[5].u_rotator.product_re[8]$_DFF_P_/QN to u_backend.u_output.spare_low[168]$_DFF_P_/D
+   pass recovery/func/SS : 0.67431 ns (at least 0), core_rst_n to u_core_reset.sync_second$_DFF_PN0_/RESETN
 
 Clocks::
 
-   pass port_skew/func/SS/core_clk : 0.012345 ns (at most 0.03545), u_correlator.state[1]$_DFF_P_/CLK at 0.3154, mean 0.3031; 0 of 749 port registers over
-   pass port_skew/func/FF/core_clk : 0.0097084 ns (at most 0.03545), u_correlator.state[1]$_DFF_P_/CLK at 0.1947, mean 0.185; 0 of 749 port registers over
-   pass slew/func/TT : 45.28 ps (at most 60), g_pair[0].u_channel.access_row[1]$_DFF_P_/CLK; 0 of 11822 pins over
+   pass port_skew/func/SS/core_clk : 0.016411 ns (at most 0.03545), u_backend.g_lane[1].g_stream[3].u_rotator.imag_real[8]$_DFF_P_/CLK at 0.3111, mean 0.2947; 0 of 747 port registers over
+   pass port_skew/func/FF/core_clk : 0.011897 ns (at most 0.03545), u_backend.u_output.head_high[209]$_DFF_P_/CLK at 0.1952, mean 0.1833; 0 of 747 port registers over
+   pass slew/func/TT : 47.655 ps (at most 60), g_pair[0].u_channel.access_row[1]$_DFF_P_/CLK; 0 of 11822 pins over
 
 Layout, power and goals::
 
    pass rules : 0 violations
-   pass opens : 0 of 111918 signal nets open
-   pass drop/VDD : 1.1753 % (at most 2), 8.23 mV at clkbuf_leaf_14_core_clk (84.726, 101.25)
-   pass drop/VSS : 1.0377 % (at most 2), 7.26 mV at clkbuf_leaf_143_core_clk (286.362, 85.86)
-   pass total : 116.5 mW on the run test=workload, mode func, corner TT
+   pass opens : 0 of 111972 signal nets open
+   pass drop/VDD : 1.113 % (at most 2), 7.79 mV at clkbuf_leaf_99_core_clk (101.088, 86.67)
+   pass drop/VSS : 1.3079 % (at most 2), 9.15 mV at clkbuf_leaf_49_core_clk (303.507, 85.86)
+   pass total : 116.7 mW on the run test=workload, mode func, corner TT
    pass die_area_um2 : 1.0765e+05 (at most 1.077e+05)
-   pass placed_cells : 99587 (at most 1e+05)
+   pass placed_cells : 99641 (at most 1e+05)
 
 The project's scripts, from the same ``make signoff``::
 
    LATENCY max 11 cycles from bank address register to estimate output register, bound 12
    rtl: RESET-X PASS: no control output unknown in 64 cycles after reset
    SCAN PASS: 16 chains shift, 2372 cycles
-   read data route (routed): worst 106.0 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[202], limit 160 um
-   SLVT share: 19,312 of 99,587 placed standard cells, 19.4%, limit 35%
+   read data route (routed): worst 105.9 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[198], limit 160 um
+   SLVT share: 19,406 of 99,641 placed standard cells, 19.5%, limit 35%
    pins: 826 placed, 826 listed, 0 faults
-   check_clock_slew: PASS: 18 macros; register 61.8 ps at slow, register 44.5 ps at typical, register 43.9 ps at fast, macro 47.7 ps at slow, macro 43.4 ps at typical, macro 41.4 ps at fast
+   check_clock_slew: PASS: 18 macros; register 48.6 ps at slow, register 45.9 ps at typical, register 45.8 ps at fast, macro 46.9 ps at slow, macro 43.4 ps at typical, macro 42.1 ps at fast
+
+The name check of the final netlist came into ``make routed-checks`` after
+8f1cc27 (da9f35e), so this run did not print it; CI and the release run
+do.
 
 Figures
 -------
 
-=====================================  ===============  ===============
-Figure                                 854c73d          204bac9
-                                       (release 1.0,    (release 1.1,
-                                       route-15)        route-16)
-=====================================  ===============  ===============
-Verdict                                PASS             PASS
-Setup slack, func, slow corner         +6.2 ps          +8.5 ps
-Setup slack, shift, slow corner        +3,614 ps        +3,602 ps
-Hold slack, fast corner                +7.2 ps          +3.2 ps
-Port register skew, worst              17.7 ps          12.3 ps
-Register clock-pin slew, typical       48.1 ps          45.3 ps
-Macro clock-pin slew, typical          37.1 ps          43.4 ps
-Routing rule violations                0                0
-Deck markers outside stock rules       0                0
-Static drop, VDD and VSS               1.12%, 1.05%     1.18%, 1.04%
-Power on the workload                  117.0 mW         116.5 mW
-Placed cells                           111,554          99,587
-Cell area                              15,360 um2       14,167 um2
-Utilization                            58.3%            57.2%
-Die area                               107,645 um2      107,645 um2
-Wire length                            941,392 um       943,678 um
-core_clk mean arrival, slow / typical  334.5 / 253.0    303.1 / 227.2
-/ fast                                 / 207.6 ps       / 185.0 ps
-reg_clk mean arrival, slow / typical   337.6 / 247.2    320.4 / 234.7
-/ fast                                 / 194.4 ps       / 184.7 ps
-=====================================  ===============  ===============
+=====================================  ===============  ===============  ===============
+Figure                                 854c73d          204bac9          8f1cc27
+                                       (release 1.0,    (1.1's first     (release 1.1,
+                                       route-15)        candidate,       route-18)
+                                                        route-16)
+=====================================  ===============  ===============  ===============
+Verdict                                PASS             PASS             PASS
+Setup slack, func, slow corner         +6.2 ps          +8.5 ps          +10.4 ps
+Setup slack, shift, slow corner        +3,614 ps        +3,602 ps        +3,597 ps
+Hold slack, fast corner                +7.2 ps          +3.2 ps          +3.7 ps
+Port register skew, worst              17.7 ps          12.3 ps          16.4 ps
+Register clock-pin slew, typical       48.1 ps          45.3 ps          47.7 ps
+Macro clock-pin slew, typical          37.1 ps          43.4 ps          43.4 ps
+Routing rule violations                0                0                0
+Deck markers outside stock rules       0                0                0
+Static drop, VDD and VSS               1.12%, 1.05%     1.18%, 1.04%     1.11%, 1.31%
+Power on the workload                  117.0 mW         116.5 mW         116.7 mW
+Placed cells                           111,554          99,587           99,641
+Cell area                              15,360 um2       14,167 um2       14,160 um2
+Utilization                            58.3%            57.2%            57.2%
+Die area                               107,645 um2      107,645 um2      107,645 um2
+Wire length                            941,392 um       943,678 um       955,272 um
+core_clk mean arrival, slow / typical  334.5 / 253.0    303.1 / 227.2    294.7 / 222.9
+/ fast                                 / 207.6 ps       / 185.0 ps       / 183.3 ps
+reg_clk mean arrival, slow / typical   337.6 / 247.2    320.4 / 234.7    321.0 / 235.1
+/ fast                                 / 194.4 ps       / 184.7 ps       / 185.0 ps
+core_clk register spread, slow         --               121.1 ps         48.3 ps
+(router's extraction, final)
+=====================================  ===============  ===============  ===============
 
-The macro clock-pin slew comes from ``make clock-report`` on the router's
-extraction, since the sign-off clock check counts register pins only. The
-hold slack at the fast corner is 4 ps lower than in 1.0: the ECO now takes
-out the hold buffers that extraction shows beyond the router's 5 ps
-margin, and sign-off reads the worst hold (at a wait register of phasor
-generator 1) 2.6 ps lower than the router's worst, +5.8 ps. The integration
-notes give that margin to the top.
+The macro clock-pin slew and the register spread come from ``make
+clock-report`` and ``make clock-branches`` on the router's extraction,
+since the sign-off clock check counts register pins only and holds no
+spread; a dash means that the figure was not read. With the sign-off
+command's own slow-corner extraction read into the router's timer, the
+``core_clk`` registers of 8f1cc27 spread over 47.1 ps (276.3 to 323.4
+ps). The sign-off command also reports a figure ``clock_skew_ns`` of
+50.2 ps on 8f1cc27, which no limit holds; its help does not say what it
+spans, and it was not read on the other layouts.
+
+The hold slack at the fast corner stays about 4 ps below 1.0's, because
+the ECO takes out the hold buffers that extraction shows beyond the
+router's 5 ps margin; sign-off reads the worst hold (a rotator product to
+an output spare register) 0.7 ps below the router's worst, +4.4 ps. The
+integration notes give that margin to the top. The VSS drop rose to 1.31%,
+at a clock leaf buffer at (303.5, 85.9) um, within the 2% bound.
+
+First candidate of 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of 204bac9 was signed off by the same command from a clean
+clone (run route-16, SIGNOFF PASS, 27 passed, the lock not applicable
+because the clone stood where the locked limits could not be found) and
+by a release run (release-3, ``runs/release.rst``). It missed the 50 ps
+bound on the ``core_clk`` register spread that release 1.1 set itself
+(121.1 ps), so it was not kept as the release. Its excerpts are in this
+record as of commit 8cc3f3f.
 
 Power
 -----
 
 The power check's figures at the typical corner on the workload:
 
-=============================================  ==========  ==========
-Part                                           1.0, mW     1.1, mW
-=============================================  ==========  ==========
-SRAM macros, 18                                103.74      103.75
-registers (sequential)                         5.60        5.64
-clock tree (buffers and clock gates)           4.72        4.56
-logic (combinational)                          2.97        2.58
-total                                          117.04      116.52
-=============================================  ==========  ==========
+=============================================  ==========  ==========  ==========
+Part                                           1.0, mW     204bac9,    1.1, mW
+                                                           mW
+=============================================  ==========  ==========  ==========
+SRAM macros, 18                                103.74      103.75      103.75
+registers (sequential)                         5.60        5.64        5.65
+clock tree (buffers and clock gates)           4.72        4.56        4.74
+logic (combinational)                          2.97        2.58        2.57
+total                                          117.04      116.52      116.70
+=============================================  ==========  ==========  ==========
 
-Leakage is 2.72 mW of the 1.1 total. Each macro counts its own Liberty
-power and the power that the limits assume for it, as in 1.0.
+Leakage is 2.73 mW of the 1.1 total. Each macro counts its own Liberty
+power and the power that the limits assume for it, as in 1.0. The clock
+tree draws 0.18 mW more than on the first candidate, with 18 more clock
+buffers (the isolated macro taps).
 
 Notes that the run printed, and what they leave open
 ----------------------------------------------------
 
 * The deck ran on 219 of the die's 1,092 windows; the others were not
   checked in this run.
-* 98,839 markers lie in 14 rules that stock blocks break too, and are not
+* 102,369 markers lie in 14 rules that stock blocks break too, and are not
   judged.
 * The macros have typical timing views only, so paths that touch them,
   their power and the drop are estimates.
 * One set of wire rules serves the slow and the fast corner.
 * The LVS has no ASAP7 deck: the GDS's metal and vias were traced to the
   cells' pins, and no device was extracted. The macros are black boxes.
-* The RTL check rests 2,136 of 40,599 compare points on 20,000 random
+* The RTL check rests 2,137 of 40,599 compare points on 20,000 random
   cycles, not on the proof (the rotator products).
 * One control mutant survives (``landing`` stuck at 1 in the write rotator),
   as the verification document argues.
