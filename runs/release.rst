@@ -1,6 +1,47 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+Run release-4. A clean clone of main at commit 4b0a9eb, with an empty
+build folder, then::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which built the flow from synthesis to GDS at 8 threads, ran ``signoff run
+signoff/ndpsync.toml -j 8 --release`` and every script of ``make
+routed-checks``. ``make`` exited 0 after 83 min. Commit 4b0a9eb changes no
+file that the layout is built from since 8f1cc27, the commit that the
+record run (route-18) signed off, and ``signoff/pending`` is empty. The
+fresh build's routed DEF, final netlist and SPEF are byte for byte those
+of the record run's build.
+
+The sign-off command's last line read::
+
+   SIGNOFF PASS ndpsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record comparison, the goals and the lock::
+
+   pass listed : 0 figures are not in runs/signoff.csv (--record writes them)
+   pass measured : 0 recorded figures were not measured
+   pass setup_slack_ns : 0.010374, recorded as 0.010374 (within 0.0142)
+   pass hold_slack_ns : 0.003688, recorded as 0.003688 (within 0.0142)
+   pass power_mw : 116.7, recorded as 116.7 (within 2.33)
+   pass wire_length_um : 9.5527e+05, recorded as 9.5527e+05 (within 1.91e+04)
+   pass placed_cells : 99641 (at most 1e+05)
+   pass die_area_um2 : 1.0765e+05 (at most 1.077e+05)
+   pass files : 0 of 65 locked files are missing or changed
+
+The record comparison passed 21 of 21 figures, and the goals 7 of 7. The
+project's scripts in the same ``make`` printed the record run's lines
+(latency 11 cycles, reset-X pass, 16 chains shifting 2,372 cycles, read
+data 105.9 um, SLVT 19.5%, 826 pins in order, clock slew pass), and the
+name check of the final netlist, which the record run's commit did not
+yet hold, passed::
+
+   build/flow/6_final.v: no instance shares its name with a net or port
+
 Release 1.1, first candidate
 ----------------------------
 

@@ -33,3 +33,4 @@ route-16,204bac9,rtl,whole sign-off from a clean clone (PASS),8.5,0.0,3.2,0,0,14
 release-3,204bac9 (clean clone at 8cc3f3f),rtl,release sign-off from a clean clone (PASS),8.5,0.0,3.2,0,0,14167,release.rst
 route-17,8dd1e76,rtl,whole sign-off from a clean clone (stopped after 30 min: the netlist reader refused the macro taps named as their nets; 7 checks erred),,,,,,,signoff_final.rst
 route-18,8f1cc27,rtl,whole sign-off from a clean clone (PASS),10.4,0.0,3.7,0,0,14160,signoff_final.rst
+release-4,8f1cc27 (clean clone at 4b0a9eb),rtl,release sign-off from a clean clone (PASS),10.4,0.0,3.7,0,0,14160,release.rst
