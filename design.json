@@ -10,6 +10,7 @@
     "rtl/est_output.v",
     "rtl/grid_walker.v",
     "rtl/input_correlator.v",
+    "rtl/metal_rev_bit.v",
     "rtl/pair_channel.v",
     "rtl/pass_sequencer.v",
     "rtl/phase_tracker.v",

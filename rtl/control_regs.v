@@ -40,6 +40,11 @@ module control_regs (
     input  wire [31:0] access_rdata
 );
 
+    // ID register: block code, base-layer release, and the metal revision from its tie pairs
+    localparam [15:0] BLOCK_CODE = 16'h4E44;
+    localparam [7:0] BASE_RELEASE = 8'h12;
+    localparam [7:0] METAL_REVISION = 8'h00;
+
     localparam IDLE = 3'd0;
     localparam WRITE_TAKE = 3'd1;
     localparam READ_TAKE = 3'd2;
@@ -199,6 +204,16 @@ module control_regs (
         end
     end
 
+    // metal revision bits
+    wire [7:0] metal_revision;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_metal_rev
+            metal_rev_bit #(.VALUE(METAL_REVISION[bit_index])) u_bit (.value(metal_revision[bit_index]));
+        end
+    endgenerate
+
     // read data
     reg [31:0] local_rdata;
 
@@ -210,6 +225,7 @@ module control_regs (
                 6'd1: local_rdata = {30'd0, core_busy, core_reset_seen};
                 6'd2: local_rdata = {30'd0, irq_status};
                 6'd3: local_rdata = {30'd0, irq_enable};
+                6'd4: local_rdata = {BLOCK_CODE, BASE_RELEASE, metal_revision};
                 default: local_rdata = 32'd0;
             endcase
         end

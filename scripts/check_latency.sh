@@ -25,8 +25,8 @@ if ! sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$ram_model" > "$build/fakeram7_2
 fi
 
 files=$(python3 scripts/design_files.py) || { echo FAIL; exit 1; }
-printf '%s\n' $files tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_128x64.v \
-    "$build/fakeram7_256x256.v" tests/latency_tb.sv > "$build/latency.f"
+printf '%s\n' $files tb/models/ICGx1_ASAP7_75t_L.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v \
+    tb/models/fakeram7_128x64.v "$build/fakeram7_256x256.v" tests/latency_tb.sv > "$build/latency.f"
 
 log=$build/latency_$case_name.log
 start=$(date +%s)

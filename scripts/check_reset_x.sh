@@ -28,8 +28,8 @@ sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$ram_model" > "$build/fakeram7_256x25
 
 # RTL
 files=$(python3 scripts/design_files.py) || fail "no RTL file list"
-printf '%s\n' $files tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_128x64.v \
-    "$build/fakeram7_256x256.v" tests/reset_x_tb.sv > "$build/reset_x_rtl.f"
+printf '%s\n' $files tb/models/ICGx1_ASAP7_75t_L.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v \
+    tb/models/fakeram7_128x64.v "$build/fakeram7_256x256.v" tests/reset_x_tb.sv > "$build/reset_x_rtl.f"
 log=$build/reset_x_rtl.log
 timeout 300 $SIM -f "$build/reset_x_rtl.f" --top reset_x_tb "$@" > "$log" 2>&1
 status=$?
