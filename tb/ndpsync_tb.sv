@@ -11,10 +11,13 @@ module ndpsync_tb;
     localparam logic [11:0] STATUS = 12'h004;
     localparam logic [11:0] IRQ_STATUS = 12'h008;
     localparam logic [11:0] IRQ_ENABLE = 12'h00C;
+    localparam logic [11:0] ID = 12'h010;
     localparam logic [11:0] NDP_COUNT = 12'h100;
     localparam logic [11:0] ERROR_COUNT = 12'h104;
     localparam logic [11:0] RAMP = 12'h108;
     localparam logic [11:0] LTF_TABLE = 12'h400;
+
+    localparam logic [31:0] ID_VALUE = 32'h4E44_1200;
 
     localparam logic [1:0] OKAY = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
@@ -1150,6 +1153,7 @@ module ndpsync_tb;
         write_check(LTF_TABLE + 12'(8 * 126 + 4), ~ltf_table[126][63:32], 4'hF, SLVERR);
         read_check(CTRL, ctrl, OKAY, "CTRL kept in the core reset");
         read_check(IRQ_ENABLE, 32'h3, OKAY, "IRQ_ENABLE kept in the core reset");
+        read_check(ID, ID_VALUE, OKAY, "ID with the core in reset");
         core_random_instant();
         release_core_reset();
         core_cycles(5);
@@ -1158,6 +1162,7 @@ module ndpsync_tb;
         read_check(RAMP, 0, OKAY, "RAMP after the core reset");
         read_check(CTRL, ctrl, OKAY, "CTRL after the core reset");
         read_check(IRQ_ENABLE, 32'h3, OKAY, "IRQ_ENABLE after the core reset");
+        read_check(ID, ID_VALUE, OKAY, "ID after the core reset");
         check_table_word(126, ltf_table[126], "table word written in the core reset");
 
         // the dropped NDP's beats are discarded, then a good one
@@ -1360,6 +1365,7 @@ module ndpsync_tb;
                            response, data));
         end
         read_check(CTRL, 0, OKAY, "CTRL after the register reset");
+        read_check(ID, ID_VALUE, OKAY, "ID after the register reset");
         wait_core_reset_bit(0);
         read_register(STATUS, status);
         if (!ndp_finished[ndp] && status !== 32'h2) begin
@@ -1645,7 +1651,7 @@ module ndpsync_tb;
     endtask
 
     task automatic run_registers();
-        logic [11:0] unused[12] = '{12'h010, 12'h014, 12'h0F0, 12'h0FC, 12'h10C, 12'h110, 12'h200, 12'h3FC, 12'h800, 12'h804,
+        logic [11:0] unused[12] = '{12'h014, 12'h018, 12'h0F0, 12'h0FC, 12'h10C, 12'h110, 12'h200, 12'h3FC, 12'h800, 12'h804,
                                    12'hC04, 12'hFFC};
         logic [3:0] strobes[5] = '{4'h0, 4'h1, 4'h3, 4'h7, 4'hE};
         logic [31:0] data;
@@ -1678,6 +1684,7 @@ module ndpsync_tb;
         read_check(CTRL, 0, OKAY, "CTRL reset value");
         read_check(IRQ_STATUS, 0, OKAY, "IRQ_STATUS reset value");
         read_check(IRQ_ENABLE, 0, OKAY, "IRQ_ENABLE reset value");
+        read_check(ID, ID_VALUE, OKAY, "ID with the core in reset");
         core_random_instant();
         release_core_reset();
         reg_cycles(5);
@@ -1685,6 +1692,7 @@ module ndpsync_tb;
         read_check(STATUS, 0, OKAY, "STATUS out of reset");
         check_counts(0, 0, "reset values");
         read_check(RAMP, 0, OKAY, "RAMP reset value");
+        read_check(ID, ID_VALUE, OKAY, "ID");
 
         // read-write fields and unused bits
         write_register(CTRL, 32'hFFFF_FFFF);
@@ -1732,6 +1740,10 @@ module ndpsync_tb;
         write_register(RAMP, 32'h0000_5555);
         check_counts(0, 0, "counters after writes");
         read_check(RAMP, 0, OKAY, "RAMP after a write");
+        write_register(ID, 32'hFFFF_FFFF);
+        read_check(ID, ID_VALUE, OKAY, "ID after a write of ones");
+        write_register(ID, 32'h0);
+        read_check(ID, ID_VALUE, OKAY, "ID after a write of zeros");
         foreach (unused[i]) begin
             write_register(unused[i], 32'hFFFF_FFFF);
             read_check(unused[i], 0, OKAY, $sformatf("unused offset %h", unused[i]));
@@ -1784,6 +1796,10 @@ module ndpsync_tb;
         write_and_read(NDP_COUNT, 32'h0000_ABCD, NDP_COUNT, data);
         if (data !== 32'h0) begin
             fail($sformatf("read offered with a write of NDP_COUNT gave %h, expected 0", data));
+        end
+        write_and_read(ID, 32'hFFFF_FFFF, ID, data);
+        if (data !== ID_VALUE) begin
+            fail($sformatf("read offered with a write of ID gave %h, expected %h", data, ID_VALUE));
         end
         write_table_word(126, ltf_table[126]);
 
