@@ -41,9 +41,14 @@ floorplan: synth
 		--inputs $(BUILD)/3_power_grid.odb $(FLOW_COMMON) flow/scan_swap.tcl \
 		--outputs $(BUILD)/4_scan.odb -- $(PNR) flow/scan_swap.tcl
 
+# spare cluster sites over the floorplan's rows
+$(BUILD)/spare_sites.txt: $(BUILD)/2_floorplan.def scripts/spares.py
+	python3 scripts/spares.py sites $(BUILD)/2_floorplan.def $@
+
 place: floorplan
+	$(MAKE) $(BUILD)/spare_sites.txt
 	$(STAGE) 5_place --fail-on '$(PNR_FATAL)' \
-		--inputs $(BUILD)/4_scan.odb $(FLOW_COMMON) flow/scan.tcl flow/place.tcl \
+		--inputs $(BUILD)/4_scan.odb $(BUILD)/spare_sites.txt $(FLOW_COMMON) flow/scan.tcl flow/spares.tcl flow/place.tcl \
 		--outputs $(BUILD)/5_place.odb $(PLACED_DEF) $(BUILD)/5_place.v -- $(PNR) flow/place.tcl
 
 equiv:
@@ -74,7 +79,7 @@ cts: place $(BUILD)/scan_restitch.flag
 
 route: cts
 	$(STAGE) 6_3_route --fail-on '$(PNR_FATAL)' \
-		--inputs $(BUILD)/6_2_repair.odb $(FLOW_COMMON) flow/route.tcl \
+		--inputs $(BUILD)/6_2_repair.odb $(FLOW_COMMON) flow/clock.tcl flow/route.tcl \
 		--outputs $(BUILD)/6_3_route.odb $(BUILD)/6_3_route.def -- $(PNR) flow/route.tcl
 
 eco: route
@@ -112,11 +117,12 @@ routed-checks:
 	python3 scripts/check_floorplan.py $(ROUTED_DEF) flow/settings.tcl || status=1; \
 	python3 scripts/check_clock_slew.py $(BUILD)/reports/6_final_clock_tree.rpt || status=1; \
 	python3 scripts/check_netlist.py --names $(FINAL_NETLIST) || status=1; \
+	python3 scripts/check_spares.py $(ROUTED_DEF) || status=1; \
 	exit $$status
 
 # what the top's owner receives, and all that the folder keeps
 HANDOFF_FILES := ndpsync.odb ndpsync.def ndpsync.gds ndpsync.lef ndpsync_slow.lib ndpsync_typical.lib \
-	ndpsync_fast.lib ndpsync.v ndpsync.spef pin_order.txt ndpsync_func.sdc ndpsync_shift.sdc
+	ndpsync_fast.lib ndpsync.v ndpsync.spef pin_order.txt ndpsync_func.sdc ndpsync_shift.sdc ndpsync_spares.csv
 
 handoff: gds
 	rm -rf $(filter-out $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)),$(wildcard $(HANDOFF)/*))
@@ -139,6 +145,7 @@ handoff: gds
 	cp $(FINAL_NETLIST) $(HANDOFF)/ndpsync.v
 	cp $(BUILD)/6_final.spef $(HANDOFF)/ndpsync.spef
 	cp flow/pin_order.txt $(HANDOFF)/
+	python3 scripts/check_spares.py $(ROUTED_DEF) --map $(HANDOFF)/ndpsync_spares.csv
 
 HANDOFF_CHECK := $(BUILD)/handoff_check
 
@@ -151,6 +158,8 @@ handoff-check: handoff
 			$(PNR) flow/handoff_check.tcl > $(HANDOFF_CHECK)/$$view.log 2>&1 \
 			|| { echo "handoff-check: the router stopped on the $$view view"; status=1; }; \
 	done; \
+	python3 scripts/check_spares.py $(HANDOFF)/ndpsync.def --map $(HANDOFF_CHECK)/spares.csv > $(HANDOFF_CHECK)/spares.log \
+		|| { echo "handoff-check: the spare map could not be drawn from the delivered DEF"; status=1; }; \
 	python3 scripts/handoff_compare.py --handoff $(HANDOFF) --routed $(BUILD) --dumps $(HANDOFF_CHECK) || status=1; \
 	exit $$status
 
@@ -187,6 +196,7 @@ checks: check-latency check-reset-x check-scan check-slvt check-floorplan
 check-routed:
 	python3 scripts/check_routed.py $(ROUTED_DEF) $(BUILD)/reports/6_final_drc.rpt $(BUILD)/reports/6_final_timing.rpt
 	python3 scripts/check_netlist.py --names $(FINAL_NETLIST)
+	python3 scripts/check_spares.py $(ROUTED_DEF)
 
 ci:
 	signoff run signoff/ndpsync.toml --only lock,design,bench,coverage,mutants -j 8
@@ -202,4 +212,5 @@ scan-hops:
 	$(PNR) flow/report_scan_hops.tcl
 
 clock-branches:
-	$(PNR) flow/report_clock_branches.tcl
+	BRANCH_STAGE=6_3_route $(PNR) flow/report_clock_branches.tcl
+	BRANCH_STAGE=6_final $(PNR) flow/report_clock_branches.tcl

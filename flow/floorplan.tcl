@@ -5,8 +5,10 @@ read_verilog $build_dir/synth/$design.v
 link_design $design
 read_constraints
 
-# core size from the synthesized area
-# At commit 09fe066: (12,249 + 45,410) um2 / 0.55 = 104,835 um2, which at 1.4:1 gives 383.13 x 273.51 um.
+# core size
+# Sized once at the RTL freeze (commit 09fe066) from the synthesized area: (12,249 + 45,410) um2 / 0.55 =
+# 104,835 um2, which at 1.4:1 gives 383.13 x 273.51 um. The outline has stayed at that size since, so that
+# the die matches the hand-off views of every release.
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [[block] getInsts] {
@@ -18,13 +20,10 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+lassign $core_size core_width core_height
 set site_width 0.054
-set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,6 +1,8 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage 4_scan
+keep_metal_revision
 
 # repairs keep the threshold mix of synthesis, which holds the SLVT share
 set_opt_config -keep_sizing_vt 1
@@ -15,8 +17,13 @@ global_placement -timing_driven -density $place_density
 foreach line [stitch_scan_chains] { puts "scan: $line" }
 unset_dont_touch [get_nets scan_en]
 build_scan_enable_tree
+
+# spares once the chains are stitched, so that they join none
+place_spare_clusters $build_dir/spare_sites.txt
+place_metal_revision
 global_connect
 detailed_placement
+fix_spares
 check_placement
 
 # timing repair

@@ -18,6 +18,7 @@ set out [open $build_dir/reports/6_final_scan_hops.rpt w]
 puts $out [format "%-70s %6s %9s %7s %8s" capture buffers skew_ps branch length_um]
 set totals {}
 foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set input [$inst findITerm SI]
     if {$input eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
     set net [$input getNet]

@@ -21,10 +21,11 @@ proc clock_source {iterm} {
     return ""
 }
 
-# by pins, since placement may have resized the flops swapped in
+# by pins, since placement may have resized the flops swapped in; spare flops join no chain
 proc scan_flops {} {
     set flops {}
     foreach inst [[block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         set master [$inst getMaster]
         if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} { lappend flops $inst }
     }

@@ -34,8 +34,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *DFF*_ASAP7_75t
 
 # floorplan
 set site asap7sc7p5t
+# the outline sized at the RTL freeze from these two, and kept since
 set core_utilization 0.55
 set core_aspect 1.4
+set core_size {383.13 273.51}
 set core_margin 2.16
 set pair_channel 14.0
 set bank_row_gap 0.288
@@ -74,6 +76,8 @@ set macro_clock_offset 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # delay of the buffer that a macro's clock takes from the net that it taps, as first guessed
 set macro_tap_delay 15
+# clock gates farther than this from the middle of their registers are moved there
+set clock_gate_reach 15
 set reg_clock_buffer BUFx4f_ASAP7_75t_L
 set reg_clock_step 15
 # The ECO pads port-register groups to within 6 ps of the mean, well inside the 35 ps bound, because
@@ -93,6 +97,9 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # eco
 set eco_rounds 3
+# core_clk register groups later than this behind the mean, on global routes and on extracted wires, are
+# fed from higher up their branch
+set late_group_threshold 15
 # Sign-off's extraction read setup 1.7 ps below the router's on the same layout, so the ECO repairs setup
 # to a margin above zero.
 set eco_setup_margin 5

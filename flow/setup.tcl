@@ -180,6 +180,8 @@ proc check_constrained {} {
     set faults [lmap line [split $text \n] {
         set line [string trim $line]
         if {$line eq "" || [string match */SI $line] || [string match Warning:* $line]} continue
+        # spare flops, clock tied low until a fix wires them in
+        if {[string match spare_*_flop_* $line]} continue
         set port [[block] findBTerm $line]
         if {$port ne "NULL" && [llength [[$port getNet] getITerms]] == 0} continue
         set line

@@ -17,17 +17,18 @@ STAGES = [("synthesis", "synth/ndpsync.v"), ("placement", "5_place.def"), ("cloc
           ("tree repair", "6_2_repair.def"), ("route", "6_3_route.def"), ("ECO", "6_final.def")]
 CLASSES = ["logic", "flops", "clock gates", "scan-enable tree", "scan port buffers", "port buffers",
            "placement repair buffers", "scan hop buffers", "clock-tree buffers", "clock pads", "useful-skew pads",
-           "hold buffers, scan inputs", "hold buffers, functional inputs", "setup repair",
+           "hold buffers, scan inputs", "hold buffers, functional inputs", "setup repair", "spare cells",
            "taps", "macros"]
 LEFT_OUT = "fill and decap"
 HOLD = r"^hold(_restore)?\d+$"
+SPARE = r"^spare_"
 PATTERNS = [
     (r"^scan_en_buffer_", "scan-enable tree"),
     (r"^scan_(in|out)_buffer_", "scan port buffers"),
     (r"^scan_hop_buffer_", "scan hop buffers"),
     (r"^(input|output)\d+$", "port buffers"),
     (r"^(load_slew|max_cap|max_length|wire|fanout)\d+$", "placement repair buffers"),
-    (r"^(clkbuf_|clkload|macro_clock_buffer_|macro_tap_|reg_clk_delay)", "clock-tree buffers"),
+    (r"^(clkbuf_|clkload|macro_clock_buffer_|macro_tap_|branch_tap_|reg_clk_delay)", "clock-tree buffers"),
     (r"^clock_pad", "clock pads"),
     (HOLD, "hold"),
     (r"^(rebuffer|split|remap|clone|gate_clone)\d+$", "setup repair"),
@@ -36,6 +37,9 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 
 def classify(name, master):
+    # by name first, so that spare flops and ties never count as flops or logic
+    if re.match(SPARE, name):
+        return "spare cells"
     if master.startswith(("FILLER", "DECAP")):
         return LEFT_OUT
     if master.startswith("TAPCELL"):

@@ -14,7 +14,7 @@ def settings(path):
     values = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"set (\w+) (\S+)$", line.strip())
+            match = re.match(r"set (\w+) (\S+|\{[^}]*\})$", line.strip())
             if match:
                 values[match.group(1)] = match.group(2)
     return values
@@ -98,6 +98,10 @@ def main(def_path, settings_path, order_path="flow/pin_order.txt"):
     core = (left + margin, bottom + margin, right - margin, top - margin)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     aspect = core_width / core_height
+    if "core_size" in plan:
+        planned = [float(value) for value in plan["core_size"].strip("{}").split()]
+        if abs(core_width - planned[0]) > 1e-3 or abs(core_height - planned[1]) > 1e-3:
+            faults.append(f"core {core_width:.3f} x {core_height:.3f} um, planned {planned[0]} x {planned[1]}")
     if abs(aspect - float(plan["core_aspect"])) > 0.01:
         faults.append(f"core aspect {aspect:.3f}, planned {plan['core_aspect']}")
 
@@ -188,7 +192,9 @@ def main(def_path, settings_path, order_path="flow/pin_order.txt"):
     if broken:
         faults.append(f"scan chains not traced from scan_in to scan_out: {broken}")
     lengths = [length for _, length, _ in chains]
-    scan_flops = sum(1 for _, master, *_ in layout.components if master.startswith("SDFH"))
+    # spare flops stand outside the chains
+    scan_flops = sum(1 for name, master, *_ in layout.components
+                     if master.startswith("SDFH") and not name.startswith("spare_"))
     if sum(lengths) != scan_flops:
         faults.append(f"{sum(lengths)} flops in chains, but {scan_flops} scan flops placed")
 

@@ -140,8 +140,10 @@ def trace_chains(netlist_path, models_list, output):
     for left, right in netlist.aliases:
         sinks.setdefault(right, []).append(("=" + left, "A"))
 
+    # spare flops stand outside the chains
     scan_flops = {name for name, (master, pins) in netlist.instances.items()
-                  if "SI" in models.inputs.get(master, ()) and "SE" in models.inputs.get(master, ())}
+                  if "SI" in models.inputs.get(master, ()) and "SE" in models.inputs.get(master, ())
+                  and not name.startswith("spare_")}
 
     def next_stop(net):
         """Scan inputs and ports reached from a net through buffers and inverters, with the inversions."""

@@ -8,7 +8,8 @@ import sys
 from collections import Counter, defaultdict
 
 FILES = ["ndpsync.odb", "ndpsync.def", "ndpsync.gds", "ndpsync.lef", "ndpsync_slow.lib", "ndpsync_typical.lib",
-         "ndpsync_fast.lib", "ndpsync.v", "ndpsync.spef", "pin_order.txt", "ndpsync_func.sdc", "ndpsync_shift.sdc"]
+         "ndpsync_fast.lib", "ndpsync.v", "ndpsync.spef", "pin_order.txt", "ndpsync_func.sdc", "ndpsync_shift.sdc",
+         "ndpsync_spares.csv"]
 COPIES = {"ndpsync.odb": "6_final.odb", "ndpsync.def": "6_final.def", "ndpsync.gds": "6_final.gds",
           "ndpsync.v": "6_final.v", "ndpsync.spef": "6_final.spef"}
 CORNERS = ("slow", "typical", "fast")
@@ -276,6 +277,8 @@ def check_files(args, summary):
         fault(f"{args.handoff} holds {name}, which is no part of the hand-off")
     originals = {name: os.path.join(args.routed, source) for name, source in COPIES.items()}
     originals["pin_order.txt"] = args.pin_order
+    # the spare map as drawn again from the delivered DEF
+    originals["ndpsync_spares.csv"] = os.path.join(args.dumps, "spares.csv")
     for name, original in sorted(originals.items()):
         copy = os.path.join(args.handoff, name)
         if not os.path.isfile(original):

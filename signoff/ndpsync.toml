@@ -75,8 +75,9 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers, and the tester holds both resets still while it shifts"
 
-# placed cells, taps, fill and macros aside, at most about 10% over the synthesized netlist's 90,816
-# (the specification's sizing section)
+# placed cells, taps, fill and macros aside: about 10% over the synthesized netlist of release 1.1 (90,816),
+# rounded to 100,000, plus the 1,274 spare cells (91 clusters of 14, ties included) and the 16 ties of the
+# metal revision (the specification's sizing section)
 [[goal]]
 figure = "placed_cells"
-max = 100000
+max = 101290
