@@ -37,6 +37,7 @@ proc iterm_location {iterm} {
 proc clock_pins_of_group {group} {
     set pins {}
     foreach inst [$group getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         set clock [$inst findITerm CLK]
         if {$clock ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} { lappend pins [iterm_pin $clock] }
     }
@@ -172,10 +173,10 @@ proc retap {entry clock shift corner {no_later 0}} {
 # the driver of the net it taps, so that the tapped net takes one pin and no long wire: tapped directly, the
 # wire to the macro loaded the upper nets and delayed the register branches below them. A buffer of an
 # earlier pass is moved up in its place.
-proc retap_isolated {entry clock shift corner} {
+proc retap_isolated {entry clock shift corner {prefix macro_tap}} {
     global macro_clock_buffer macro_tap_delay
     set driver [[$entry getNet] getFirstOutput]
-    if {[string match macro_tap* [[$driver getInst] getName]]} {
+    if {[string match ${prefix}_* [[$driver getInst] getName]]} {
         return [retap [[$driver getInst] findITerm A] $clock $shift $corner]
     }
     set wanted [expr {[clock_arrival [iterm_pin $driver] $corner] - $shift}]
@@ -186,7 +187,8 @@ proc retap_isolated {entry clock shift corner} {
     }
     if {$best eq ""} { return [list [[$entry getNet] getName] [clock_arrival [iterm_pin $driver] $corner] $wanted] }
     lassign $best net arrival
-    set name macro_tap_[incr ::macro_taps]
+    # numbered past the taps of earlier stages
+    while {[[block] findInst [set name ${prefix}_[incr ::clock_taps($prefix)]]] ne "NULL"} {}
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
     # a net of the instance's own name would clash with it in the Verilog netlist
     set own [odb::dbNet_create [block] ${name}_clock]
@@ -199,7 +201,62 @@ proc retap_isolated {entry clock shift corner} {
     $buffer setPlacementStatus PLACED
     return [list [$net getName] $arrival $wanted]
 }
-set ::macro_taps 0
+array set ::clock_taps {macro_tap 0 branch_tap 0}
+
+# Register groups that leave the ungated tree late are fed from higher up their branch through a buffer of
+# their own, toward the clock's mean; returns the nets that lost a pin. The tree builder hung two
+# pair-channel gates 85 um apart on one small leaf buffer, and their registers came 34 ps after the mean on
+# the routed layout, though not on placement estimates. A group behind a clock pad is late on purpose and
+# stays.
+proc steer_late_groups {clock corner threshold} {
+    set middle [mean_latency [register_clock_pins $clock] $corner]
+    set entries {}
+    foreach pin [register_clock_pins $clock] {
+        set entry [clock_entry [[block] findITerm [get_full_name $pin]] $clock]
+        if {$entry ne ""} { dict lappend entries [get_full_name_of $entry] [clock_arrival $pin $corner] }
+    }
+    set nets {}
+    dict for {name times} $entries {
+        set off [expr {[mean $times] - $middle}]
+        if {$off < $threshold} continue
+        lassign [split $name /] inst pin
+        if {[string match clock_pad* $inst]} continue
+        set entry [[[block] findInst $inst] findITerm $pin]
+        lappend nets [[$entry getNet] getName]
+        lassign [retap_isolated $entry $clock $off $corner branch_tap] tap arrival wanted
+        puts [format "late group %s: %d registers late by %.1f ps, tap %s at %.1f ps (wanted %.1f ps)" \
+            $name [llength $times] $off $tap $arrival $wanted]
+    }
+    return $nets
+}
+
+# Clock gates to the middle of their registers. Placement puts a gate by its enable logic, and a pair's
+# capture gate stood up to 82 um from its 64 registers, so its branch came 95 ps after its input.
+proc center_clock_gates {reach} {
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [iterm_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} continue
+        set x [expr {round([mean $xs])}]
+        set y [expr {round([mean $ys])}]
+        lassign [$inst getLocation] gate_x gate_y
+        if {abs($x - $gate_x) + abs($y - $gate_y) < [microns $reach]} continue
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "clock gates: $moved moved to the middle of their registers"
+    return $moved
+}
 
 # delays the edge at some clock pins by a chain of buffers in front of them, each stage timed on estimated
 # wires against the edge before the first; the macros' 25 fF clock pins take a larger buffer

@@ -5,6 +5,10 @@ load_stage 5_place {slow fast}
 set_opt_config -keep_sizing_vt 1
 estimate_parasitics -placement
 
+center_clock_gates $clock_gate_reach
+detailed_placement
+estimate_parasitics -placement
+
 # clock trees
 set tree_options {}
 run_hook tree_options

@@ -3,7 +3,7 @@ source flow/clock.tcl
 set clock_tree_built 1
 load_stage 6_3_route {slow fast}
 # Threshold swaps are allowed here alone: the ECO repairs a few failing paths on extracted wires, where a swap
-# beats a buffer, and the cells that it swaps stay few (the SLVT share moved from 18.8% to 19.4%).
+# beats a buffer, and the cells that it swaps stay few (release 1.2: the SLVT share moved from 18.1% to 19.0%).
 set_opt_config -keep_sizing_vt 0
 run_hook repair_effort
 
@@ -204,11 +204,14 @@ proc reroute {nets tag} {
 # One round: clock pads where extraction shows an early edge, timing repair, and a new route of the nets
 # whose pins changed. Markers between supply wires alone are left to the sign-off decks.
 proc eco_round {round} {
-    global hold_margin macro_clock_offset clock_pad_step port_skew_target eco_setup_margin late_repair_options
+    global hold_margin macro_clock_offset clock_pad_step port_skew_target eco_setup_margin late_repair_options \
+        late_group_threshold
     lassign [routed_figures 6_4_eco_$round] setup hold markers
     set before [cell_places]
     set skew [plan_capture_skew $eco_setup_margin]
-    set pads [steer_macros $macro_clock_offset fast $clock_pad_step 1 early]
+    set left [steer_late_groups core_clk slow $late_group_threshold]
+    set pads [llength $left]
+    incr pads [steer_macros $macro_clock_offset fast $clock_pad_step 1 early]
     foreach clock {core_clk reg_clk} { incr pads [steer_port_registers $clock slow $port_skew_target 1 early] }
     incr pads [apply_capture_skew $skew]
     set short [expr {$setup < 0}]
@@ -220,8 +223,8 @@ proc eco_round {round} {
     if {$pads || $short} { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$late_repair_options }
     if {$pads || $hold < 0} { repair_hold }
     detailed_placement
-    set touched [changed_nets $before]
-    puts "eco round $round: $pads clock pads, [llength $touched] nets rerouted"
+    set touched [lsort -unique [concat [changed_nets $before] $left]]
+    puts "eco round $round: $pads clock pads and taps, [llength $touched] nets rerouted"
     reroute $touched $round
     return 1
 }

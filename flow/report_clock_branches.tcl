@@ -1,8 +1,11 @@
 source flow/setup.tcl
 source flow/clock.tcl
 set clock_tree_built 1
-load_stage 6_final {slow fast}
-read_spef $build_dir/6_final.spef
+# the final layout, or the routed one before the ECO on the ECO's first extraction
+set stage [expr {[info exists ::env(BRANCH_STAGE)] ? $::env(BRANCH_STAGE) : "6_final"}]
+set parasitics [dict get {6_final 6_final.spef 6_3_route 6_4_eco_0.spef} $stage]
+load_stage $stage {slow fast}
+read_spef $build_dir/$parasitics
 set_propagated_clock [all_clocks]
 
 # core_clk registers by the clock gate above them, latest group first
@@ -34,10 +37,15 @@ dict for {gate members} $groups {
     lappend rows [list [mean $times] $gate [llength $members] [tcl::mathfunc::min {*}$times] \
         [tcl::mathfunc::max {*}$times] $input $distance]
 }
-set out [open $build_dir/reports/6_final_clock_branches.rpt w]
+set out [open $build_dir/reports/${stage}_clock_branches.rpt w]
 puts $out [format "%-60s %9s %8s %8s %8s %9s %11s" gate registers mean_ps min_ps max_ps input_ps distance_um]
 foreach row [lsort -real -decreasing -index 0 $rows] {
     lassign $row middle gate count low high input distance
     puts $out [format "%-60s %9d %8.1f %8.1f %8.1f %9s %11s" $gate $count $middle $low $high $input $distance]
 }
 close $out
+set lows [lmap row $rows {lindex $row 3}]
+set highs [lmap row $rows {lindex $row 4}]
+puts [format "clock branches, %s: core_clk registers from %.1f to %.1f ps at the slow corner, spread %.1f ps" \
+    $stage [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] \
+    [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]]

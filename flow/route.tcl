@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock.tcl
 set clock_tree_built 1
 load_stage 6_2_repair {slow fast}
 set_opt_config -keep_sizing_vt 1
@@ -14,6 +15,8 @@ report_worst_slack -min
 # The scan_en tree's long upper wires broke the 320 ps slew limit after extraction, so limits are
 # repaired first, with a margin.
 global_route -start_incremental
+steer_late_groups core_clk slow $late_group_threshold
+estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 # Hold goes first, because the setup repair takes itself back where it costs hold slack at ends that
 # already miss (once at -62.7 ps).
