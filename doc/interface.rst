@@ -92,31 +92,43 @@ The registers are on AXI4-Lite in the ``reg_clk`` domain, 32 bits wide, at
 word addresses. Offsets below 0x100 are register-domain resources. Offsets
 0x100 and above are core resources, reached over the core access path.
 
-========  ============  ======  ======  ==============================================
-Offset    Name          Access  Reset   Fields
-========  ============  ======  ======  ==============================================
-0x000     CTRL          RW      0       [0] ENABLE: accept new NDPs.
-                                        [1] RAMP_BYPASS: apply no residual ramp
-                                        (latched at each start beat).
-0x004     STATUS        RO      1       [0] CORE_RESET: the core is in reset.
-                                        [1] BUSY: an NDP is in progress.
-0x008     IRQ_STATUS    RW1C    0       [0] DONE: an NDP's last estimate beat was
-                                        taken. [1] FRAME_ERROR: a framing error was
-                                        found, also once ERROR_COUNT is saturated.
-0x00C     IRQ_ENABLE    RW      0       [1:0] enables for IRQ_STATUS.
-0x100     NDP_COUNT     RO      0       [15:0] NDPs completed since the core reset,
-                                        wrapping.
-0x104     ERROR_COUNT   RO      0       [15:0] framing errors since the core reset,
-                                        saturating at 0xFFFF.
-0x108     RAMP          RO      0       [15:0] *rho* of the last pass 1.
-0x400 +   LTF_TABLE     RW      none    Word *i* (0 to 127) of the LTF table: bits
-8i, +4                                  31:0 at 0x400 + 8i, bits 63:32 at +4.
-========  ============  ======  ======  ==============================================
+========  ============  ======  ==========  ==============================================
+Offset    Name          Access  Reset       Fields
+========  ============  ======  ==========  ==============================================
+0x000     CTRL          RW      0           [0] ENABLE: accept new NDPs.
+                                            [1] RAMP_BYPASS: apply no residual ramp
+                                            (latched at each start beat).
+0x004     STATUS        RO      1           [0] CORE_RESET: the core is in reset.
+                                            [1] BUSY: an NDP is in progress.
+0x008     IRQ_STATUS    RW1C    0           [0] DONE: an NDP's last estimate beat was
+                                            taken. [1] FRAME_ERROR: a framing error was
+                                            found, also once ERROR_COUNT is saturated.
+0x00C     IRQ_ENABLE    RW      0           [1:0] enables for IRQ_STATUS.
+0x010     ID            RO      0x4E441200  [7:0] METAL_REVISION: metal revision.
+                                            [15:8] BASE_RELEASE: base-layer release,
+                                            major number in the upper nibble and minor
+                                            in the lower. [31:16] BLOCK_CODE: block
+                                            code of ndpsync.
+0x100     NDP_COUNT     RO      0           [15:0] NDPs completed since the core reset,
+                                            wrapping.
+0x104     ERROR_COUNT   RO      0           [15:0] framing errors since the core reset,
+                                            saturating at 0xFFFF.
+0x108     RAMP          RO      0           [15:0] *rho* of the last pass 1.
+0x400 +   LTF_TABLE     RW      none        Word *i* (0 to 127) of the LTF table: bits
+8i, +4                                      31:0 at 0x400 + 8i, bits 63:32 at +4.
+========  ============  ======  ==========  ==============================================
 
 Unused bits read 0. STATUS.CORE_RESET reads 1 from a register reset until the
 synchronized core reset state has been seen. BUSY is 1 from the start beat of
 an NDP until its last estimate beat has been taken. ``irq`` is the OR of
 IRQ_STATUS and IRQ_ENABLE, registered.
+
+ID is a constant of the register block and holds no flip-flop, so it reads
+the same in and out of either reset, and a read while the core is in reset
+answers OKAY with its value. Each bit of METAL_REVISION is taken from a pair
+of tie cells, one high and one low, and a metal-only revision can change the
+bit by joining it to the other cell. The reset column gives the value of
+release 1.2.
 
 Writing the LTF table
 ~~~~~~~~~~~~~~~~~~~~~

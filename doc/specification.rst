@@ -449,6 +449,7 @@ A **register reset** alone returns the registers to their reset values and
 holds the AXI4-Lite ready and valid outputs and ``irq`` low. The core
 finishes the NDP in progress with the configuration that it latched at the
 NDP's start beat. CTRL.ENABLE is then 0, so no new NDP starts until it is set.
+The ID register is a constant with no flip-flop, so neither reset changes it.
 
 The core's reset is carried into the register domain through a two-stage
 synchronizer, where it shows as STATUS.CORE_RESET.
@@ -514,27 +515,33 @@ takes 4,000 cycles at LANES = 1 against the bound of 4,096), and LANES = 2
 comes nearer the planned 83,000 cells. The cell count of each unit is kept
 in the run records.
 
-The layout adds cells at every stage. Release 1.1 holds the placed cells
+The layout adds cells at every stage. Release 1.1 held the placed cells
 (taps, fill and macros aside) to at most 100,000, about 10% over the
-synthesized netlist; it is the project's goal ``placed_cells`` in the
-sign-off configuration. On the layout of release 1.1 (commit 8f1cc27) the
-classes are:
+synthesized netlist, and release 1.2 adds its spare and metal revision
+cells to that goal (below); it is the project's goal ``placed_cells`` in
+the sign-off configuration. On the layouts of release 1.1 (commit 8f1cc27)
+and release 1.2 (commit 41a029c) the classes are:
 
-===================================  ==========  ==========  ==========
-Class                                Synthesis   Placement   Final
-===================================  ==========  ==========  ==========
-logic                                78,920      74,714      74,706
-flops and clock gates                11,896      11,896      11,896
-scan-enable tree and scan ports      0           574         574
-port buffers                         0           784         784
-placement repair buffers             0           328         313
-scan hop buffers                     0           0           430
-clock-tree buffers and pads          0           0           777
-hold buffers, scan inputs            0           0           177
-hold buffers, functional inputs      0           0           770
-setup repair                         0           9,245       9,214
-total, taps and macros aside         90,816      97,541      99,641
-===================================  ==========  ==========  ==========
+===================================  ==========  ==========  ==========  ==========
+Class                                Synthesis   Placement   Final       Final
+                                     1.1         1.1         1.1         1.2
+===================================  ==========  ==========  ==========  ==========
+logic                                78,920      74,714      74,706      74,640
+flops and clock gates                11,896      11,896      11,896      11,896
+scan-enable tree and scan ports      0           574         574         573
+port buffers                         0           784         784         784
+placement repair buffers             0           328         313         304
+scan hop buffers                     0           0           430         496
+clock-tree buffers and pads          0           0           777         769
+hold buffers, scan inputs            0           0           177         171
+hold buffers, functional inputs      0           0           770         820
+setup repair                         0           9,245       9,214       8,439
+spare cells and their ties           0           0           0           1,274
+total, taps and macros aside         90,816      97,541      99,641      100,166
+===================================  ==========  ==========  ==========  ==========
+
+The metal revision's 16 ties count as logic. Release 1.2 synthesized to
+90,095 cells.
 
 Release 1.0 (commit 854c73d) had 111,554: its setup repair grew to 18,318
 cells after placement (8,441 of them on global routes, most on the lane
@@ -547,6 +554,39 @@ record gives each step with its trial; the first candidate of 1.1
 (204bac9) had 99,587 placed cells, and the balanced gated branches of
 8f1cc27 add 54.
 
+Release 1.2 adds spare cells for metal-only fixes, sized by how far a
+fix may wire to them. A spare gate put into a path costs the wire out from
+the tapped net to the spare and the wire back to the load. With each wire
+as long as the distance to the spare, driven by a cell of the spare's size
+at the slow corner (input slew 40 ps) and estimated at 32.3 ohm/um and
+0.173 fF/um, the two wires cost a tenth of the 709 ps period at these
+distances:
+
+==============  =====================  ==========
+Function        Spare cell             Reach, um
+==============  =====================  ==========
+inverter        INVx1 / INVx2          32.7 / 51.7
+NAND2           NAND2x1                33.9
+NOR2            NOR2x1                 35.5
+AOI22           AOI22x1                35.4
+OAI22           OAI22x1                35.4
+XOR2            XOR2x2                 55.4
+mux (AO22)      AO22x1                 39.7
+buffer          BUFx2                  62.8
+==============  =====================  ==========
+
+The reach is that of the function whose farthest-reaching spare reaches
+least, NAND2 at 33 um, so every standard cell must lie within 33 um
+(Manhattan) of every cell of one cluster. The sizes are those that the
+repair uses most. Cluster sites cover the placement rows of the floorplan
+with that reach, less 4 um for the spread of a cluster's own cells, and 91
+clusters of 14 cells do so: one each of the gates above (two inverters),
+two SDFHx1 scan flops, and three TIELOx1 ties of at most 10 inputs each.
+That is 1,274 spare cells, and the metal revision of the ID register adds
+16 ties, so the goal ``placed_cells`` of release 1.2 is 100,000 + 1,290 =
+101,290. ``scripts/spares.py`` gives the reach and the sites, and
+``scripts/check_spares.py`` holds the routed layout to the reach.
+
 Floorplan
 ---------
 
@@ -557,6 +597,8 @@ synthesis and 45,410 um2 of macros (16 x 33.25 x 84 um and 2 x 16.72 x
 383.13 x 273.51 um on the placement grid, with a margin of 2.16 um to the
 die edge. The die is then 387.45 x 277.83 um, or 107,645 um2, which the
 limits hold to at most 107,700 um2 as the outline of the frozen netlist.
+The outline has been kept at that size since, and release 1.2 sets it
+directly rather than from its own netlist.
 
 The symbol banks stand in two rows of four pairs along the south edge. In
 each pair the A macro is mirrored (MY), so that the pin edges of both macros
@@ -599,9 +641,21 @@ macro and 0.6 mW for each 128x64 macro.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 09fe066, the last commit that changed
-``rtl/``. Routing, the sign-off runs, coverage and the review rows called for
-no later change. A change to ``rtl/`` after the freeze needs a reason from a
-sign-off report, a review row or a failing test, named in its commit, and
-reruns coverage and mutants, which CI runs on every landing from the freeze
-on.
+The RTL was frozen at commit 09fe066, the last commit of release 1.1 that
+changed ``rtl/``. Routing, the sign-off runs, coverage and the review rows
+called for no later change. A change to ``rtl/`` after the freeze needs a
+reason from a sign-off report, a review row or a failing test, named in its
+commit, and reruns coverage and mutants, which CI runs on every landing from
+the freeze on.
+
+Release 1.2 reopens the freeze for one change alone, the read-only ID
+register of the register block, which gives the block code, the base-layer
+release and the metal revision (interface document, Registers). It is read
+through the local read multiplexer of the ``reg_clk`` domain and holds no
+flip-flop. Each of the eight metal revision bits is wired to one cell of a
+TIEHIx1_ASAP7_75t_L and TIELOx1_ASAP7_75t_L pair (``metal_rev_bit``), and
+both cells are kept from synthesis on, so a metal-only revision can change
+the bit by its wiring alone. The reason is review row E6: without such a
+register, software could not tell a metal-only revision from its base. The
+freeze closed again at commit b6e6c3e, which added the register, and the
+bench checks it in the registers, register-reset and core-reset tests.

@@ -24,13 +24,16 @@ Run                              What it covers
                                  six- and eight-LTF NDPs held in pass 2
 ``core_reset`` (seeds 1, 2)      core reset in symbol 3 (R2), during output with
                                  ``m_est_tready`` low (R3), with an access pending (R4), between
-                                 clock edges (R13), and accesses in the first cycle after it
+                                 clock edges (R13), accesses in the first cycle after it, and ID
+                                 in and after the reset
 ``reg_reset``                    register reset in mid-NDP with the latched RAMP_BYPASS, every
-                                 register from a non-reset value, accesses after it
+                                 register from a non-reset value, accesses after it, ID after it
 ``framing``                      short, long and unmarked symbols, invalid descriptors, a start
                                  beat in mid-NDP, ERROR_COUNT saturation
 ``registers``                    every response case, the staging register, table accesses
-                                 during an NDP, write and read in one cycle, ENABLE
+                                 during an NDP, write and read in one cycle, ENABLE, and ID in
+                                 and out of the core reset, after writes (OKAY, no effect) and
+                                 with a write offered in the same cycle
 ``ramp``                         residual delay of ±100 ns at 20 and 320 MHz, RAMP_BYPASS (R6)
 ``saturation``                   full-scale samples at every saturation point, and pilots of a
                                  few LSB that make every bit of the pilot correlation matter
@@ -51,6 +54,11 @@ uncovered, with no exclusion needed for the bars:
   reach because every state code is used;
 * the upper clamp of the unmapping output. Symbol 0 is rotated by a phasor of
   at most 2047 in each part, so no unmapped value can exceed 32,766.
+
+With the ID register (commit b6e6c3e) and its checks in the testbench, the
+same checks give 833 of 837 lines and 416 of 418 branches, with the same two
+points uncovered, and the same mutant figures. None of the drawn mutants
+falls in the ID logic.
 
 One control mutant survives: ``landing`` stuck at 1 in the enable of word
 slot 0 of the write rotator. It reloads slot 0 in cycles where nothing lands
@@ -93,3 +101,13 @@ names (the isolated macro taps), and the sign-off command's netlist reader
 stopped on them, while the RTL equivalence proof read it and passed. The
 check failed on that netlist, on ``tests/cases/netlist_name_clash_bad.v``
 and on a declaration of two names in one line, which it cannot read.
+
+``scripts/check_spares.py``, in CI and the routed checks, holds the spare
+clusters to their recipe (cells, masters, three ties of at most 10 inputs)
+and every standard cell to within 33 um of every cell of one cluster. It
+failed on ``tests/cases/spares_cluster_missing_bad.def``, a small layout
+with one of its 22 clusters taken out (31 cells beyond the reach, the
+farthest at 46.7 um), passed on its good twin, and failed on the routed
+layout of release 1.1, which holds no spares. The hand-off check draws the
+spare map again from the delivered DEF and compares it with the delivered
+map.
