@@ -7,7 +7,9 @@ added three cases (R11 to R13) and found two of the first review's faults
 (R1 and R7) still in the plan's memories table. A reading of the layout
 records after the first whole sign-off pass added R14 to R21, which concern
 the layout and its records rather than the plan, and the area recovery of
-release 1.1 added R22 to R27. Each row gives the failing case, its
+release 1.1 added R22 to R27. The plan of release 1.2 (spare cells and an
+ID register) was reviewed before it was built, which gave E1 to E5, and
+its layout added E6 to E11. Each row gives the failing case, its
 severity, the change made to the plan, and the run or script that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -283,3 +285,134 @@ Bench runs are named by their ``+test`` argument.
        their channel flops at the fast corner); ``make clock-branches``
        (48.4 ps before the ECO, 48.3 ps after it);
        ``scripts/check_netlist.py --names`` in CI
+   * - E1
+     - The scan flow takes every cell with SI and SE pins as a scan flop.
+       Spare flops would stop the stitch (a constant clock), join a chain and
+       break its shift (SE tied low), or, kept out, fail the chain-count
+       check.
+     - serious
+     - Spare flops are named ``spare_*`` and created after the stitch, with
+       SE, SI, D and CLK tied low. The restitch, the scan-hop report, the
+       floorplan check's chain count and the chain tracer of the scan check
+       leave them out, so the 16 chains keep exactly their flops.
+     - ``scripts/check_scan.sh`` on the final netlist of the 1.2 record run
+       (route-19: 16 chains shift 2,372 cycles, 0 wrong bits, 182 spare
+       flops on no chain); ``scripts/check_floorplan.py`` (16 chains of 124
+       to 780 flops, every scan flop but the spares chained)
+   * - E2
+     - A dont_touch spare flop stops the tree builder, and a clocked spare
+       flop joins the ``core_clk`` spread (1.6 ps left in 1.1) and draws
+       clock power (0.3 mW left under 117.0 mW).
+     - serious
+     - Spare gates and ties are dont_touch, spare flops are fixed and free
+       of it. Their clock pins are tied low (E10).
+     - the 1.2 record run (route-19: clocks check 16 of 16 over 11,840
+       clock pins, no spare among them; power 116.6 mW); ``make
+       clock-branches`` (E8)
+   * - E3
+     - A base-layer check of the project's own would copy the sign-off
+       command's ``base_layers`` check of its ``[frozen]`` table.
+     - serious
+     - No base-layer check in the project. The integration notes give the
+       ``[frozen]`` table that the fix's own sign-off configuration will
+       carry.
+     - the later fix's sign-off run; not run in release 1.2, which has no
+       fix
+   * - E4
+     - The flow's ECO round removes fill, places and routes incrementally,
+       and the router moves neighbours and clock trunks, so a metal-only
+       fix made that way fails ``base_layers``.
+     - serious
+     - The integration notes (Metal-only fixes) give the method that holds
+       every other wire: the nets that stay are made special in a scratch
+       router session from the DEF, the changed nets are routed, and their
+       wiring is spliced back. The scripted fix comes with the first change
+       that has a reason.
+     - the later fix's ``[frozen]`` check; not run in release 1.2
+   * - E5
+     - Spares sized as 1% to 2% of the cell area come to 1,100 to 2,250
+       cells and break a goal of 101,500 placed cells before repair, and an
+       area share beyond the reach is cells added to reach a size.
+     - serious
+     - Spares are sized by the derived reach (33 um, the specification's
+       sizing section): 91 clusters, 1,274 cells with their ties, and 16
+       ties of the metal revision. The goal ``placed_cells`` is 100,000 +
+       1,290 = 101,290.
+     - ``scripts/check_spares.py`` in the routed checks of route-19 (farthest
+       standard cell 31.5 um from its cluster, 0 beyond); the goal
+       ``placed_cells`` in route-19 (100,166 of at most 101,290)
+   * - E6
+     - Software cannot tell which release of the block it talks to, so a
+       metal-only revision could not be told apart from its base.
+     - moderate
+     - The RTL freeze is reopened for a read-only ID register alone (commit
+       b6e6c3e) and closed again at that commit. Its 8 metal revision bits
+       each come from a TIEHI/TIELO pair under dont_touch, placed beside the
+       read-data flop of the bit.
+     - ``registers``, ``reg_reset`` and ``core_reset`` read ID in and out of
+       both resets and after writes; the 1.2 record run (route-19: bench 15 of 15, coverage 99.5% of lines
+       and branches, mutants 30 of 30 and 19 of 20, rtl and equiv proofs
+       with the tie pairs in the netlist)
+   * - E7
+     - The spares, placed after global placement and fixed, take room that
+       placement, repair, the clock tree and the hold buffers used in 1.1,
+       and move the cells around them.
+     - moderate
+     - The spares are created once the chains are stitched, fixed after the
+       first legalization, and the repair runs around them. A run of the
+       same flow without the spares measured their effect.
+     - the cell record (``runs/cell_accounting.rst``: setup repair 8,439
+       cells against 9,214 in 1.1, hold buffers 991 against 947,
+       clock-tree buffers and pads 769 against 777, on a netlist that also
+       differs from 1.1's, so these counts do not isolate the spares); the
+       run without spares
+       (routed spread 84.5 ps against 84.0 ps with them, setup +4.0 ps
+       against +4.3 ps, ``runs/clock_tree_branches.rst``)
+   * - E8
+     - The clock-gate enable logic pulls the gates away from their
+       registers, and the tree builder hangs far gates on small leaf
+       buffers: on the 1.2 netlist the ``core_clk`` registers spread over
+       84.0 ps on the routed layout (1.1: 48.4 ps), with a pair's capture
+       gate 82 um from its 64 registers and two valid gates 85 um apart on
+       one leaf.
+     - serious
+     - Clock gates that lie more than 15 um from the middle of their
+       registers are moved there before the tree. After global routing,
+       and in each ECO round on extracted wires, a register group more than
+       15 ps after the clock's mean is fed from higher up its branch
+       through a buffer of its own (groups behind a useful-skew pad
+       excepted).
+     - ``make clock-branches`` on 41a029c (35.6 ps before the ECO, 44.0 ps
+       after it); the 1.2 record run (route-19: port-register skew 13.2 ps,
+       register clock slew 53.4 ps at the typical corner, setup +5.6 ps,
+       hold +3.5 ps)
+   * - E9
+     - Each spare input is tied to a tie cell of its own cluster; a tie with
+       many loads is a long low net, and the ties add supply current.
+     - minor
+     - Three TIELOx1 per cluster, each with at most 10 inputs (273 ties
+       for 1,274 spare cells).
+     - ``scripts/check_spares.py`` (tie fanout 10 on all 273 tie nets);
+       the drop of the 1.2 record run (route-19: 1.15% of VDD and 1.55% of
+       VSS, both under 2%)
+   * - E10
+     - The spare flops' clock pins are either tied, so that the flops are
+       unclocked registers, or on the tree, where 182 more sinks load
+       ``core_clk`` and enter its spread and clock power.
+     - serious
+     - Tied low. The early sign-off run on the placed database passed its
+       constrained, exceptions and SDC checks with the 182 tied clock pins
+       (19 of 19, 3 of 3 and 21 of 21 items), so no clock power and no
+       spread is spent on them.
+     - the early run on the placed DEF of 6cc7664 (``signoff run --early``);
+       the 1.2 record run (route-19: constrained 19 of 19, clocks 16 of 16,
+       power 116.6 mW)
+   * - E11
+     - The testbench, cases and model are the project's again for the ID
+       register, and a change to them could drop a check of release 1.1.
+     - moderate
+     - The bench only grows. ``git diff 4b0a9eb -- tb tests model`` adds
+       2,259 lines and removes 1: the unused-offset list of the registers
+       test swaps 0x010, now the ID register, for 0x018, so it still holds
+       12 offsets. The model has no register reads and is unchanged.
+     - the diff; ``registers`` (ID reads and writes, unused offsets)

@@ -5,9 +5,9 @@ ndpsync is handed over as one flat hard macro of 387.45 x 277.83 um with
 18 SRAM macros inside, routed on M1 to M7 with its supply pins on M9. It has
 no hardened partition inside, so its sign-off timing is already flat and
 the top times it from the views listed at the end. The figures below are
-from the layout that commit 8f1cc27 builds, the layout of release 1.1 and
-of its whole sign-off run (route-18) named in the README. Release 1.0's
-figures (commit 854c73d) are given beside them where they moved.
+from the layout that commit 41a029c builds, the layout of release 1.2 and
+of its whole sign-off run (route-19) named in the README. Release 1.1's
+figures (commit 8f1cc27) are given beside them where they moved.
 
 Clocks
 ------
@@ -23,23 +23,23 @@ count from.
 Corner      ``core_clk``    ``reg_clk``     Port-register skew  Port-register skew
             mean arrival    mean arrival    ``core_clk``        ``reg_clk``
 ==========  ==============  ==============  ==================  ==================
-slow        294.7 ps        321.0 ps        16.4 ps             2.5 ps
-typical     222.9 ps        235.1 ps        13.0 ps             2.9 ps
-fast        183.3 ps        185.0 ps        11.9 ps             3.4 ps
+slow        298.9 ps        339.0 ps        13.2 ps             2.3 ps
+typical     226.6 ps        248.5 ps        9.4 ps              2.3 ps
+fast        187.3 ps        195.9 ps        8.1 ps              3.2 ps
 ==========  ==============  ==============  ==================  ==================
 
 The figures are the sign-off command's, read on its own extraction in the
-whole run of 8f1cc27. The top's tree must reach the block's two clock pins
+whole run of 41a029c. The top's tree must reach the block's two clock pins
 at the same time. The top's registers that talk to the block should be
-clocked about 223 ps after those pins at the typical corner, the block's
+clocked about 227 ps after those pins at the typical corner, the block's
 ``core_clk`` insertion delay, so that they meet the block's port registers
-on one edge. The ``reg_clk`` registers' mean comes 12 ps later (235.1
-ps), and the register interface's budgets count from that mean. Release 1.1 moved the insertion delay: release 1.0 read
-334.5, 253.0 and 207.6 ps for ``core_clk`` at the slow, typical and fast
-corners, so a top balanced to 1.0's views must be balanced again, some
-30 ps earlier at the typical corner. A top balanced to the views of 1.1's
-first candidate (204bac9: 303.1, 227.2 and 185.0 ps) is 4 ps off at the
-typical corner and should take the 1.1 views.
+on one edge. The ``reg_clk`` registers' mean comes 21.9 ps later (248.5
+ps; 1.1: 12.2 ps), and the register interface's budgets count from that
+mean. Release 1.2 moved the ``core_clk`` insertion delay by 3.7 ps at the
+typical corner against 1.1 (294.7, 222.9 and 183.3 ps at the slow,
+typical and fast corners), inside the port budgets' margins, but a top
+balanced to 1.1's views should take the 1.2 views. Release 1.0 read 334.5,
+253.0 and 207.6 ps.
 The port-register skew is the largest distance of a port-path register from its
 clock's mean, against a bound of 5% of each clock's period (35.45 ps and
 70.9 ps).
@@ -90,9 +90,9 @@ Supply and static drop
 
 The supply pins are the M9 straps, which run the full height of the die.
 The top's grid must join every strap on M9. With ideal supplies at every
-M9 strap, the sign-off command reads a static drop of 1.11% of VDD and
-1.31% of VSS inside the block at the workload's power (1.0: 1.12% and
-1.05%). The top's grid may therefore take up to 0.89% on VDD and 0.69% on
+M9 strap, the sign-off command reads a static drop of 1.15% of VDD and
+1.55% of VSS inside the block at the workload's power (1.1: 1.11% and
+1.31%). The top's grid may therefore take up to 0.85% on VDD and 0.45% on
 VSS before the block's pins, to stay within 2% per rail.
 
 Power
@@ -101,15 +101,15 @@ Power
 =============================================  ==========
 Part                                           Power mW
 =============================================  ==========
-SRAM macros, 18 (Liberty power and assumed)    103.75
-registers (sequential)                         5.65
-clock tree (buffers and clock gates)           4.74
-logic (combinational)                          2.57
-total                                          116.70
+SRAM macros, 18 (Liberty power and assumed)    103.74
+registers (sequential)                         5.60
+clock tree (buffers and clock gates)           4.71
+logic (combinational)                          2.56
+total                                          116.61
 =============================================  ==========
 
-Power is the sign-off command's in the whole run of 8f1cc27 (1.0:
-117.04 mW), at the
+Power is the sign-off command's in the whole run of 41a029c (1.1:
+116.70 mW), at the
 typical corner in the func mode,
 with activity from the workload simulation (two lanes, every bandwidth,
 core_clk at 709 ps). The activity comes from a run without cell delays,
@@ -146,6 +146,30 @@ power-up both may be asserted together and released in either order.
 STATUS.CORE_RESET reads 1 from a register reset until the synchronized core
 reset state has been seen.
 
+ID register
+-----------
+
+The read-only register ID at offset 0x010 of the AXI4-Lite register space
+(``reg_clk`` domain) reads 0x4E44_1200 in release 1.2. Bits 31:16 hold the
+block code 0x4E44, bits 15:8 the base-layer release 0x12 and bits 7:0 the
+metal revision 0x00. Software reads it to tell which release of the block
+it talks to. The register is described in the interface specification,
+section Registers.
+
+Each of the eight metal revision bits is taken from a pair of kit tie cells,
+placed side by side beside the read-data flop of that bit.
+
+=============================================  ====================  ==========================
+Instance, bit *i*                              Cell                  Release 1.2
+=============================================  ====================  ==========================
+``u_control.g_metal_rev[i].u_bit.u_high``      TIEHIx1_ASAP7_75t_L   output unconnected
+``u_control.g_metal_rev[i].u_bit.u_low``       TIELOx1_ASAP7_75t_L   drives bit *i*
+=============================================  ====================  ==========================
+
+Both cells are under dont_touch from synthesis on, so synthesis and repair
+keep them. A metal-only revision changes a bit by moving its connection to
+the other tie of its pair, which is done in metal alone.
+
 Scan
 ----
 
@@ -161,17 +185,18 @@ In the shift mode both clocks run at 5.0 ns with ``scan_en`` and
 ``scan_mode`` at 1, and ``scan_mode`` bypasses the reset synchronizers,
 whose four flops are not scanned. Each hop goes from QN to the next scan
 input, so the data is inverted at every flop. Every chain has an even
-number of flops. Chains 0 and 12 invert from end to end, because the
-path from their last flop to ``scan_out`` passes an inverter; the others
-do not (``scripts/check_scan.sh`` on the final netlist of 8f1cc27).
+number of flops, and no chain inverts from end to end in release 1.2
+(``scripts/check_scan.sh`` on the final netlist of 41a029c; in 1.1 chains
+0 and 12 did, through an inverter before ``scan_out``). The 182 spare
+flops are on no chain, with SE and SI tied low.
 
 From release 1.1 the chains are stitched again after the clock tree,
 clock branch by clock branch, so that a hop captures no later than it
 launches. Each chain keeps its flops and its length, but the order within
 it differs from 1.0's, and from that of 1.1's first candidate (204bac9),
-whose clock branches differ: test patterns must be generated from the 1.1
-final netlist of 8f1cc27, whose chain order ``scripts/gate_netlist.py
-chains`` traces.
+whose clock branches differ. Release 1.2 has new clock branches again, so
+test patterns must be generated from its final netlist of 41a029c, whose
+chain order ``scripts/gate_netlist.py chains`` traces.
 
 Macros
 ------
@@ -187,17 +212,135 @@ those views do.
 Margins inside the block
 ------------------------
 
-The worst slacks inside the block are +10.4 ps of setup (func mode, slow
-corner) and +3.7 ps of hold (fast corner, both modes), from the whole run
-of 8f1cc27 (1.0: +6.2 and +7.2 ps). They are read with the block's own
+The worst slacks inside the block are +5.6 ps of setup (func mode, slow
+corner) and +3.5 ps of hold (fast corner, both modes), from the whole run
+of 41a029c (1.1: +10.4 and +3.7 ps; 1.0: +6.2 and +7.2 ps). They are read with the block's own
 extraction, its ideal clock sources and its port budgets. Release 1.1
 takes out the hold buffers that the block's extraction shows beyond a
 5 ps margin at the router, so its hold margin at sign-off is smaller than
 1.0's. A top that times the block flat brings its own clock arrivals at
 the two clock pins and its own extraction around the macro, so it must
-time hold inside the block again there: 3.7 ps is all the hold margin that
+time hold inside the block again there: 3.5 ps is all the hold margin that
 the block keeps, and a top that reads hold inside a block some 4 to 6 ps
 worse than the block alone would need to pad the worst ends.
+
+Metal-only fixes
+----------------
+
+A later logic fix can be made on the routed database of release 1.2
+without new base layers, by wiring in spare cells that are already placed
+across the block. The fix follows the rule of a metal-only spin of this
+kit, which keeps the layers below V1 and may change V1 and all above it.
+
+=========================================================  ==========
+Layers                                                     Fix
+=========================================================  ==========
+front-end layers and the cells' internal layers            kept
+M1, which carries the cells' pins and the supply rails     kept
+V1                                                         may change
+wiring and vias from M2 up (signals on M2 to M7, the       may change
+supply grid above)
+=========================================================  ==========
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 91 clusters of 14 spare cells, 1,274 cells with the ties.
+They are placed after global placement, over the logic strip, in each pair
+channel and in each gap between pairs, so that no standard cell lies more
+than 33 um from a cluster. The distance is Manhattan, from the cell's
+centre to the farthest cell of the nearest cluster. The reach of 33 um is
+derived in the specification, section Sizing, as the distance at which the
+wire out to a spare and back costs a tenth of the 709 ps period at the
+slow corner, for the spare function whose best size reaches least.
+
+========  ============  =====  ===============================================
+Function  Cell          Count  Note
+========  ============  =====  ===============================================
+inv       INVx1         1
+inv       INVx2         1
+nand2     NAND2x1       1
+nor2      NOR2x1        1
+aoi22     AOI22x1       1
+oai22     OAI22x1       1
+xor2      XOR2x2        1
+mux       AO22x1        1      multiplexer, with one inverter
+buf       BUFx2         1
+flop      SDFHx1        2      scan flop, fixed in place, not dont_touch
+tie       TIELOx1       3      at most 10 inputs each
+========  ============  =====  ===============================================
+
+The cells are the kit's _ASAP7_75t_L masters. The kit has no two-input
+multiplexer cell, so the AO22x1 serves as one. All inputs of a cluster are
+tied low and all outputs are left open. The gates and ties are under
+dont_touch. The flops are left free of it, because a dont_touch flop stops
+the tree builder. Their clock pins are tied low with their D, SE and SI
+pins, so the spare flops draw no clock power, stand outside the
+``core_clk`` tree and its spread, and join no scan chain. The 16 chains
+hold the flops given under Scan.
+
+A spare is named ``spare_<cluster>_<function>_<k>``, a tie
+``spare_<cluster>_tie_<t>`` and the tie's net ``spare_<cluster>_low_<t>``.
+The hand-off view ``ndpsync_spares.csv`` lists each spare with its cell,
+function, master, x, y, cluster and region, where x and y are the cell's
+centre in um. ``make handoff`` writes it from the routed DEF with
+``scripts/check_spares.py --map``.
+
+Making a fix
+~~~~~~~~~~~~
+
+1. Synthesise the changed RTL and find the changed logic. No tool computes
+   a functional patch. The fan-in cones of the changed registers are
+   compared with those of the routed netlist, matched by register name,
+   because gate names do not match.
+2. Map each new gate onto the nearest free spare of its function within
+   the reach, and each new flop onto a spare flop. The flop's CLK then joins
+   the clock net at the nearest leaf of the tree, which changes only metal,
+   and its clock insertion must be checked against the spread and the
+   port-register skew.
+3. Disconnect the ties from the spare inputs that the fix uses and connect
+   those inputs to the nets of the fix. Unused inputs of a spare stay tied.
+4. Disconnect the dead gates of the old logic and leave them in place.
+   Removing them would change the base layers.
+5. Set the metal revision in the same patch (below).
+6. Route the changed nets alone, as described below.
+7. Fill, extract and run the sign-off.
+
+The router also moves neighbouring wires and the clock trunks, and neither
+FIXED wiring nor dont_touch holds them, so the flow's ECO round (which
+removes fill and places and routes incrementally) cannot be used. Instead a
+scratch router session is started from the DEF, not from the database. In
+it every net that the fix does not change is made special, with its shapes
+as special wires, and the changed nets are routed. Their wiring is then
+spliced back into the patched DEF.
+
+Each fix that reaches silicon increments the metal revision, to 0x01 for
+the first metal-only spin of release 1.2. The bits that change move their
+connection from ``u_low`` to ``u_high``, or back.
+
+Sign-off of a fix
+~~~~~~~~~~~~~~~~~
+
+The patch is kept in ``eco/`` as a script run on the routed database of
+release 1.2. It has a separate sign-off configuration, with the same
+limits as the block and a ``[frozen]`` table that compares the final layout
+with the start::
+
+   [frozen]
+   start = "build/eco/start.def"
+   keep = ["base_layers", "pins", "outline", "pin_order"]
+
+The start is a copy of the routed DEF of release 1.2, taken before the
+patch runs. ``base_layers`` holds the same cells in the same places, fill
+included, which is what makes the change metal-only. ``pins`` holds the
+pin shapes, ``outline`` the die and the core, and ``pin_order`` the edge
+and order of the pins. An ``except`` list is added only if a fix needs one,
+with a reason for each entry. The sign-off command checks the base layers
+itself, so the project keeps no base-layer check of its own.
+
+The configuration and the ``eco/`` script come with the first fix that has
+a reason (a report, a review or a failing test). Release 1.2 only makes
+such a fix possible.
 
 Hand-off views
 --------------
@@ -219,6 +362,7 @@ File                     Contents
 ``pin_order.txt``        pin order
 ``ndpsync_func.sdc``     func mode, port budgets against register clock pins
 ``ndpsync_shift.sdc``    shift mode, the same
+``ndpsync_spares.csv``   spare map, each spare with its centre and cluster
 =======================  ==================================================
 
 Each Liberty view is written in a session of its own from the func SDC

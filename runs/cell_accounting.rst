@@ -354,3 +354,44 @@ The hold buffers after the ECO are 947 against 930 on the first candidate,
 the scan hop buffers 430 against 407 (the chains follow the new branches),
 and the setup repair cells stay at 9,214. Placed cells rose by 54 to
 99,641, within the 100,000 goal.
+
+Release 1.2
+-----------
+
+Release 1.2 synthesizes a new netlist (the ID register, 90,095 cells),
+keeps the outline and floorplan, adds 1,274 spare cells after the scan
+stitch, moves clock gates to their registers before the tree and feeds late
+gated groups from higher up their branch. ``scripts/cell_classes.py`` on the
+build of 41a029c at 8 threads, the layout of the record run route-19:
+
+===================================  =========  =========  ==========  ===========  =========  =========
+Class                                synthesis  placement  clock tree  tree repair  route      ECO
+===================================  =========  =========  ==========  ===========  =========  =========
+logic                                78,199     74,644     74,640      74,640       74,640     74,640
+flops                                11,822     11,822     11,822      11,822       11,822     11,822
+clock gates                          74         74         74          74           74         74
+scan-enable tree                     0          546        546         546          546        546
+scan port buffers                    0          27         27          27           27         27
+port buffers                         0          784        784         784          784        784
+placement repair buffers             0          298        276         276          304        304
+scan hop buffers                     0          0          496         496          496        496
+clock-tree buffers                   0          0          749         749          754        755
+clock pads                           0          0          0           0            0          10
+useful-skew pads                     0          0          0           0            0          4
+hold buffers, scan inputs            0          0          0           78           277        171
+hold buffers, functional inputs      0          0          0           726          2,373      820
+setup repair                         0          8,478      8,439       8,439        8,439      8,439
+spare cells                          0          1,274      1,274       1,274        1,274      1,274
+taps                                 0          12,675     12,675      12,675       12,675     12,675
+macros                               18         18         18          18           18         18
+placed cells, taps and macros aside  90,095     97,947     99,127      99,931       101,810    100,166
+fill and decap (left out)            0          0          0           0            1,449,639  1,452,831
+===================================  =========  =========  ==========  ===========  =========  =========
+
+The sign-off command counts 100,166 placed cells, against the goal of
+101,290 (100,000 plus the 1,290 spare and revision cells). The spare class
+holds the 91 clusters with their 273 ties, and the metal revision's 16
+ties are logic. The clock-tree class holds the taps of late groups (5
+after global routing, 1 in the ECO). Setup repair comes to 775 cells fewer
+than in 1.1 and hold buffers to 44 more, on a netlist that also differs,
+so these changes are not the spares' alone.

@@ -224,3 +224,77 @@ stages, so it now comes 13.3 ps after ``core_clk`` at the typical corner
 (9.7 ps on the first candidate). The macros stay ahead of their channel
 flops at the fast corner by 28.5 to 69.7 ps (34.2 to 64.6 ps before).
 The sign-off figures of this layout are in ``runs/signoff_final.rst``.
+
+Release 1.2: the spread on a new netlist
+----------------------------------------
+
+The ID register changed the synthesized netlist (90,095 cells against
+90,816, worst slack before layout -155.8 ps against -241.7 ps), and with
+the flow of 1.1 and the spare clusters the ``core_clk`` registers spread
+over 84.0 ps at the slow corner on the routed layout (router's extraction,
+``make clock-branches``, 8 threads). A run without the spares gave 84.5 ps,
+so the spares are not the cause. The tree as built spread over 118.0 ps on
+placement estimates against 96.1 ps for the netlist of 1.1, and the tree
+repair left 99.1 ps (1.1: 67.1 ps). The latest groups were the pair
+channels' clock gates:
+
+=========================================  =========  ==========  ==========  ============
+Clock gate (routed, slow)                  Registers  Gate input  Registers   Gate to
+                                                      ps          ps          centroid um
+=========================================  =========  ==========  ==========  ============
+pair 2 address gate                        22         296.9       370.5       11.1
+pair 6 capture gate                        64         244.2       365.1       80.6
+pair 5 capture gate                        64         239.3       351.9       81.6
+pair 2 capture gate                        64         268.0       351.6       35.4
+=========================================  =========  ==========  ==========  ============
+
+Each attempt was judged on the routed layout, with the spread before the
+ECO (the route stage's wires on the ECO's first extraction) and after it:
+
+==================================================  ==========  ==========  =============
+Attempt                                             Before ECO  After ECO   Setup / hold
+                                                    ps          ps          at the router
+==================================================  ==========  ==========  =============
+flow of 1.1 with the spares (6cc7664)               --          84.0        +4.3 / +5.6
+late groups fed from higher up, placement           --          78.4        +1.9 / +5.0
+estimates
+clock gates moved to their registers' middle        --          51.3        0.0 / +2.9
+the same, with a sink cluster span of 40 um         --          73.3        +8.4 / -4.3
+the same, with a sink cluster span of 60 um         --          70.3        -2.9 / +5.1
+gates moved, late groups fed from higher up in the  --          45.5        -0.0 / +3.0
+ECO, 20 ps after the mean
+the same, 15 ps after the mean                      --          41.9        0.0 / +3.1
+the same, far gates (40 um from their driver)       53.9        54.7        -7.1 / +4.0
+given their own tap after the tree
+the same, far gates at 30 um                        56.0        52.9        +6.1 / +2.1
+gates moved, late groups fed from higher up on      35.6        44.0        +0.8 / +3.6
+global routes and in the ECO, 15 ps (41a029c)
+==================================================  ==========  ==========  =============
+
+A dash means that the figure was not read. The last row is what ``make
+clock-branches`` prints for both stages; the trials' rows were read from
+its reports as the latest maximum less the earliest minimum, both rounded
+to 0.1 ps, which reads 35.5 and 43.9 ps on the last layout. The tree repair with six rounds
+in place of two, with and without its option to repeat rounds, undid its
+third round and ended where two rounds end (99.1 ps on placement
+estimates), so those runs were stopped before routing. The two rows that
+changed only the ECO share the route stage of the row "clock gates
+moved", whose spread before the ECO was not read.
+
+Placement puts each clock gate by its enable logic, and a pair's capture
+gate stood up to 82 um from its 64 registers, so its branch came 95 ps
+after the gate's input. ``center_clock_gates`` in ``flow/clock.tcl`` now
+moves the 38 gates that lie more than 15 um from their registers' middle
+there before the tree. That left two valid gates of pairs 2 and 6, 85 um
+apart, on one small leaf buffer, whose registers came 34 ps after the mean
+on the routed layout but not on placement estimates. Feeding the late
+groups from higher up already on placement estimates moved nothing once
+the gates were centred, and a far gate given its own tap beside its old
+driver still had the long wire. ``steer_late_groups`` therefore runs on
+the route stage's global routes and again in each ECO round on extracted
+wires: a group more than 15 ps after the mean is fed from a higher net of
+its branch through a BUFx12f beside that net's driver. A group behind a
+useful-skew pad of the ECO stays late on purpose, and the latest group of
+the final layout is one of these (lane 1's rotator gate, 1,260 registers,
+up to 326.0 ps). A bound on the tree builder's sink clusters made the
+tree worse at both spans and was not kept.

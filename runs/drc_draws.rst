@@ -1,6 +1,46 @@
 DRC beyond the sampled windows
 ==============================
 
+Release 1.2
+-----------
+
+On the layout that commit 41a029c builds, four further draws ran in the
+clean clone of the record run (route-19), each as ``signoff run
+signoff/ndpsync.toml --only drc --seed N -j 2 --out FOLDER``, all four
+beside the record run. The release run's fresh build gave the same routed
+DEF, netlist and SPEF as the record run's, so the four draws judged the
+release layout. Each passed; seed 1 read::
+
+   PASS  drc          3 of 3 items passed, 3386 s
+           note: the deck ran on 219 of the die's 1092 windows; --seed draws others
+           note: 108331 markers lie in 14 rules that stock blocks break too, and are not judged
+
+======  =======  ==========  =========  =============  ============  ==========
+Seed    Windows  New         Markers    Stock markers  Stock rules   Time
+                 windows     outside
+                             stock
+======  =======  ==========  =========  =============  ============  ==========
+0       219      219         0          105,046        14            record run
+1       219      109         0          108,331        14            56 min
+2       219      85          0          106,269        14            54 min
+3       219      60          0          107,503        15            54 min
+4       219      46          0          104,359        16            54 min
+======  =======  ==========  =========  =============  ============  ==========
+
+``scripts/drc_windows.py`` on the five folders (seed 0 is the record
+run's own draw) gave::
+
+   together: 519 of 1092 windows (47.5%)
+
+The five draws of 1.2 covered 519 of the 1,092 windows, the four further
+draws alone 475, and no draw found a marker outside the rules that stock
+blocks break too, so nothing stands in ``signoff/pending``. Seeds 3 and 4
+met one and two stock rules that the first three had not. The other 573
+windows were not checked on this layout.
+
+Release 1.0
+-----------
+
 The sign-off DRC check cuts the die into 1,092 windows of about 10 um and
 runs the kit's deck on a fifth of them, drawn by seed with a preference for
 windows that hold more wires. The whole run draws seed 0. On the layout

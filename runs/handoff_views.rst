@@ -17,6 +17,16 @@ with setup only, 582 outputs with clock to output), as for 1.0. The
 results table below is 1.0's; 1.1 gave the same die, pin, edge and
 rectangle figures.
 
+Release 1.2: ``make handoff-check`` at 8 threads on the layout of 41a029c
+took 1 min 23 s (beside a sign-off run) and read ``handoff_compare: PASS: 0 differences`` with 13
+of 13 files present: the spare map ``ndpsync_spares.csv`` (1,274 spares,
+cell, function, master, centre, cluster and region) joins the views, and
+the check draws it again from the delivered DEF and compares the two. The
+die, the pins and the three Liberty views read as for 1.1 (826 ports, 816
+with arcs). With one row taken out of the delivered map the check read
+``FAIL: build/handoff/ndpsync_spares.csv differs from
+build/flow/handoff_check/spares.csv`` and ``FAIL: 1 differences``.
+
 Hand-off views
 --------------
 
@@ -46,6 +56,7 @@ File                     Contents
 ``pin_order.txt``        pin order of the floorplan
 ``ndpsync_func.sdc``     functional mode (``constraints/func.sdc``)
 ``ndpsync_shift.sdc``    shift mode (``constraints/shift.sdc``)
+``ndpsync_spares.csv``   spare map (release 1.2 on), from the routed DEF
 =======================  ==================================================
 
 The func SDC, the abstract and the model SDC came out byte for byte equal

@@ -1,6 +1,85 @@
 Whole sign-off of the routed layout
 ===================================
 
+Release 1.2
+-----------
+
+A clean clone of commit 5ece50f, whose layout files are those of 41a029c
+(it adds only the tools' notes), with an empty build folder, then ``make
+signoff SIGNOFF_FLAGS=--record``, which built the flow from synthesis to
+GDS at 8 threads and ran ``signoff run signoff/ndpsync.toml -j 8 --record``
+and every script of ``make routed-checks`` (run route-19). The clone stood
+where the locked copy of the limits is found, and the pending list was
+empty. Both modes were timed at the slow, typical and fast corners. The
+whole ``make`` took 83 min, with the four further DRC draws beside it for
+56 min (``runs/drc_draws.rst``), and exited 0. The routed DEF and SPEF of
+the clone were byte for byte those of the main checkout's build of the
+same flow files. The sign-off command's last line read::
+
+   SIGNOFF PASS ndpsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Timing, clocks, layout, power and goals, the worst item of each kind::
+
+   pass setup/func/SS : 0.005628 ns (at least 0), u_backend.g_lane[0].u_unmap.g_part[0].g_stream[1].value[1]$_DFF_P_/QN to u_backend.g_lane[0].g_stream[1].u_rotator.real_imag[20]$_DFF_P_/D
+   pass output_setup/func/SS : 0.070128 ns (at least 0), u_control.address[10]$_DFF_P_/QN to s_fft_tready
+   pass hold/func/FF : 0.003534 ns (at least 0), u_backend.transport[47]$_DFF_P_/QN to u_backend.g_lane[1].u_unmap.g_part[0].sum_03[16]$_DFF_P_/D
+   pass setup/shift/SS : 3.5994 ns (at least 0), s_axil_awvalid to u_control.address[2]$_DFF_P_/D
+   pass port_skew/func/SS/core_clk : 0.013216 ns (at most 0.03545), u_backend.u_sequencer.delay_word[0][8]$_DFF_P_/CLK at 0.3121, mean 0.2989; 0 of 750 port registers over
+   pass slew/func/TT : 53.403 ps (at most 60), g_pair[1].u_channel.access_row[1]$_DFF_P_/CLK; 0 of 11822 pins over
+   pass rules : 0 violations
+   pass drop/VDD : 1.1503 % (at most 2), 8.05 mV at clkbuf_leaf_47_core_clk (84.618, 86.67)
+   pass drop/VSS : 1.5547 % (at most 2), 10.9 mV at clkbuf_leaf_1_core_clk (286.686, 168.48)
+   pass total : 116.6 mW on the run test=workload, mode func, corner TT
+   pass placed_cells : 1.0017e+05 (at most 1.0129e+05)
+
+The project's scripts, from the same ``make signoff``::
+
+   LATENCY max 11 cycles from bank address register to estimate output register, bound 12
+   rtl: RESET-X PASS: no control output unknown in 64 cycles after reset
+   SCAN PASS: 16 chains shift, 2372 cycles
+   read data route (routed): worst 107.4 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[197], limit 160 um
+   SLVT share: 19,048 of 100,166 placed standard cells, 19.0%, limit 35%
+   pins: 826 placed, 826 listed, 0 faults
+   check_clock_slew: PASS: 18 macros; register 56.7 ps at slow, register 52.2 ps at typical, register 52.4 ps at fast, macro 52.9 ps at slow, macro 49.3 ps at typical, macro 48.0 ps at fast
+   build/flow/6_final.v: no instance shares its name with a net or port
+   farthest cell: _153509_ at (62.40, 250.16) um, 31.5 um from cluster 10 (logic strip), reach 33 um, mean 18.3 um over 98,892 cells, 0 beyond
+
+=====================================  ===============  ===============
+Figure                                 8f1cc27          41a029c
+                                       (release 1.1,    (release 1.2,
+                                       route-18)        route-19)
+=====================================  ===============  ===============
+Verdict                                PASS             PASS
+Setup slack, func, slow corner         +10.4 ps         +5.6 ps
+Setup slack, shift, slow corner        +3,597 ps        +3,599 ps
+Hold slack, fast corner                +3.7 ps          +3.5 ps
+Port register skew, worst              16.4 ps          13.2 ps
+Register clock-pin slew, typical       47.7 ps          53.4 ps
+Macro clock-pin slew, typical          43.4 ps          49.3 ps
+Static drop, VDD and VSS               1.11%, 1.31%     1.15%, 1.55%
+Power on the workload                  116.7 mW         116.6 mW
+Placed cells                           99,641           100,166
+Cell area                              14,160 um2       14,192 um2
+Utilization                            57.2%            57.2%
+Wire length                            955,272 um       974,213 um
+core_clk mean arrival, slow / typical  294.7 / 222.9    298.9 / 226.6
+/ fast                                 / 183.3 ps       / 187.3 ps
+reg_clk mean arrival, slow / typical   321.0 / 235.1    339.0 / 248.5
+/ fast                                 / 185.0 ps       / 195.9 ps
+core_clk register spread, slow,        48.4 / 48.3 ps   35.6 / 44.0 ps
+before / after the ECO (router)
+Sign-off ``clock_skew_ns`` figure      50.2 ps          44.5 ps
+=====================================  ===============  ===============
+
+The register spread and the macro slew are the router's, from ``make
+clock-branches`` and ``make clock-report``. Power at the typical corner
+was 103.74 mW in the macros, 5.60 mW in the registers, 4.71 mW in the
+clock tree and 2.56 mW in logic, 2.72 mW of it leakage: 0.09 mW under 1.1
+with 1,274 more cells, whose inputs are constant and whose clocks are
+tied. The notes of the run were those of 1.1 below, with 105,046 stock
+markers in 14 rules in the deck's 219 windows and 2,136 of 40,496 RTL
+compare points on 20,000 random cycles.
+
 Release 1.1
 -----------
 
