@@ -1,6 +1,51 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Run release-5. A clean clone of main at commit d0bed67, with an empty
+build folder, then::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which built the flow from synthesis to GDS at 8 threads, ran ``signoff run
+signoff/ndpsync.toml -j 8 --release`` and every script of ``make
+routed-checks``. ``make`` exited 0 after 74 min, with the CI command on a
+clean clone beside it for its last 20 min. Commit d0bed67 changes
+no file that the layout is built from since 41a029c, the commit that the
+record run (route-19) signed off, and ``signoff/pending`` is empty. The
+fresh build's routed DEF, final netlist and SPEF are byte for byte those
+of the record run's build; its GDS differs only in the dates of its
+library and structure header records (268 records).
+
+The sign-off command's last line read::
+
+   SIGNOFF PASS ndpsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record comparison, the goals and the lock::
+
+   pass listed : 0 figures are not in runs/signoff.csv (--record writes them)
+   pass measured : 0 recorded figures were not measured
+   pass setup_slack_ns : 0.005628, recorded as 0.005628 (within 0.0142)
+   pass hold_slack_ns : 0.003534, recorded as 0.003534 (within 0.0142)
+   pass power_mw : 116.61, recorded as 116.61 (within 2.33)
+   pass wire_length_um : 9.7421e+05, recorded as 9.7421e+05 (within 1.95e+04)
+   pass placed_cells : 1.0017e+05 (at most 1.0129e+05)
+   pass die_area_um2 : 1.0765e+05 (at most 1.077e+05)
+   pass files : 0 of 1 locked files are missing or changed
+
+The record comparison passed 21 of 21 figures, and the goals 7 of 7. The
+project's scripts in the same ``make`` printed the record run's lines,
+the spare-reach check among them::
+
+   LATENCY max 11 cycles from bank address register to estimate output register, bound 12
+   SCAN PASS: 16 chains shift, 2372 cycles
+   read data route (routed): worst 107.4 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[197], limit 160 um
+   SLVT share: 19,048 of 100,166 placed standard cells, 19.0%, limit 35%
+   build/flow/6_final.v: no instance shares its name with a net or port
+   farthest cell: _153509_ at (62.40, 250.16) um, 31.5 um from cluster 10 (logic strip), reach 33 um, mean 18.3 um over 98,892 cells, 0 beyond
+
 Release 1.1
 -----------
 

@@ -34,3 +34,12 @@ release-3,204bac9 (clean clone at 8cc3f3f),rtl,release sign-off from a clean clo
 route-17,8dd1e76,rtl,whole sign-off from a clean clone (stopped after 30 min: the netlist reader refused the macro taps named as their nets; 7 checks erred),,,,,,,signoff_final.rst
 route-18,8f1cc27,rtl,whole sign-off from a clean clone (PASS),10.4,0.0,3.7,0,0,14160,signoff_final.rst
 release-4,8f1cc27 (clean clone at 4b0a9eb),rtl,release sign-off from a clean clone (PASS),10.4,0.0,3.7,0,0,14160,release.rst
+trial-12a,6cc7664,rtl,ECO with the spares and the flow of 1.1 (core_clk spread 84.0 ps after the ECO),4.3,0.0,5.6,0,0,,clock_tree_branches.rst
+trial-12b,uncommitted tree,rtl,ECO without the spares (spread 84.5 ps),4.0,0.0,5.0,0,0,,clock_tree_branches.rst
+trial-12c,uncommitted tree,rtl,ECO with the clock gates centred (spread 51.3 ps),0.0,0.0,2.9,0,0,,clock_tree_branches.rst
+route-19,41a029c (clean clone at 5ece50f),rtl,whole sign-off from a clean clone (PASS),5.6,0.0,3.5,0,0,14192,signoff_final.rst
+drc-12-1,41a029c,rtl,sign-off DRC draw seed 1 (PASS),,,,,0,,drc_draws.rst
+drc-12-2,41a029c,rtl,sign-off DRC draw seed 2 (PASS),,,,,0,,drc_draws.rst
+drc-12-3,41a029c,rtl,sign-off DRC draw seed 3 (PASS),,,,,0,,drc_draws.rst
+drc-12-4,41a029c,rtl,sign-off DRC draw seed 4 (PASS),,,,,0,,drc_draws.rst
+release-5,41a029c (clean clone at d0bed67),rtl,release sign-off from a clean clone (PASS),5.6,0.0,3.5,0,0,14192,release.rst
