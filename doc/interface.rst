@@ -89,8 +89,9 @@ Registers
 ---------
 
 The registers are on AXI4-Lite in the ``reg_clk`` domain, 32 bits wide, at
-word addresses. Offsets below 0x100 are register-domain resources. Offsets
-0x100 and above are core resources, reached over the core access path.
+word addresses. The two low address bits are ignored. NDP_COUNT, ERROR_COUNT,
+RAMP and the LTF table are core resources, reached over the core access path.
+Every other offset, unused ones included, is answered by the register domain.
 
 ========  ============  ======  ==========  ==============================================
 Offset    Name          Access  Reset       Fields
@@ -120,8 +121,9 @@ Offset    Name          Access  Reset       Fields
 
 Unused bits read 0. STATUS.CORE_RESET reads 1 from a register reset until the
 synchronized core reset state has been seen. BUSY is 1 from the start beat of
-an NDP until its last estimate beat has been taken. ``irq`` is the OR of
-IRQ_STATUS and IRQ_ENABLE, registered.
+an NDP until its last estimate beat has been taken, or until the NDP is
+dropped. ``irq`` is the OR over the bits of IRQ_STATUS AND IRQ_ENABLE, one
+``reg_clk`` cycle later.
 
 ID is a constant of the register block and holds no flip-flop, so it reads
 the same in and out of either reset, and a read while the core is in reset
@@ -147,18 +149,22 @@ Responses
 Access                                                      Response and effect
 ==========================================================  =============================
 register below 0x100, any time                              OKAY
-write to a read-only register or an unused offset           OKAY, no effect
-read of an unused offset                                    OKAY, data 0
+write to a read-only register below 0x100                   OKAY, no effect
+write to an unused offset, any time                         OKAY, no effect
+read of an unused offset, any time                          OKAY, data 0
 write with WSTRB other than 0xF                             SLVERR, no effect
+write to 0x400 + 8i (staging register), any time            OKAY, stored
 core register or table, core out of reset, input idle       OKAY, carried out
 core register, NDP in progress                              OKAY, carried out
-LTF table, NDP in progress                                  SLVERR, no effect
-core register or table, core in reset                       SLVERR, no effect
+LTF table (reads of either half and writes to 0x404 + 8i),  SLVERR, no effect
+NDP in progress
+core register (0x100 to 0x108) or LTF table (reads of       SLVERR, no effect
+either half and writes to 0x404 + 8i), core in reset
 ==========================================================  =============================
 
 An NDP is in progress from its start beat until its last estimate beat has been
-taken. The core decides each core access in the cycle in which it sees the
-request, and answers exactly once.
+taken, or until the NDP is dropped. The core decides each core access in the
+cycle in which it sees the request, and answers exactly once.
 
 Ordering
 ~~~~~~~~
@@ -172,13 +178,13 @@ previous response has been accepted.
 ==========================================================  =============================
 Requests that meet                                          Outcome
 ==========================================================  =============================
-write and read offered in one cycle                         the write is taken first; the
-                                                            read sees its effect
+write and read both waiting when the slave takes a          the write is taken first; the
+transaction                                                 read sees its effect
 write to IRQ_STATUS in the cycle of a new event             the event's bit stays set
-LTF table write while the input is idle and a start beat    the table access is carried
-is offered                                                  out first; ``s_fft_tready``
+LTF table access other than a staging write, while the      the table access is carried
+input is idle and a start beat is offered                   out first; ``s_fft_tready``
                                                             stays low until it is
-LTF table write during an NDP                               SLVERR; the table and the NDP
+write to 0x404 + 8i during an NDP                           SLVERR; the table and the NDP
                                                             are unchanged
 CTRL write during an NDP                                    takes effect at the next start
                                                             beat; the NDP in progress
@@ -214,7 +220,9 @@ Event                           Seen at the ports
                                 The core finishes its NDP.
 ``reg_rst_n`` released          The slave runs from the fifth ``reg_clk`` edge and takes its
                                 first transaction on the sixth edge at the earliest, with every
-                                register at its reset value.
+                                register at its reset value. IRQ_STATUS may miss an event of the
+                                core from the assertion of ``reg_rst_n`` up to the fifth
+                                ``reg_clk`` edge after its release, and records every later one.
 ==============================  =============================================================
 
 A transfer that completes on an edge before the ready output falls is carried

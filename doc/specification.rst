@@ -334,11 +334,16 @@ where *x0(t, c)* is stream 0 of chain *c* at tone *t* and the accumulator is
 The RAMP register shows *rho* as a 16-bit value, also when RAMP_BYPASS is
 set. A residual delay has the sign convention of the cyclic shift, so a delay
 of +100 ns gives *rho* near -512. The estimator's range is ±1.6 us, half a
-turn over four bins. On a flat noise-free channel the reference model's
-*rho* lies within 2 LSB of the ideal step at 20 MHz (4 LSB at 8 LTF, where
-stream 0 is a smaller share of full scale) and within 1 LSB at 320 MHz, and
-with noise 30 dB down within 13 LSB at 20 MHz. On a channel with delay spread
-*rho* also takes up stream 0's own mean delay, which is wanted.
+turn over four bins. On flat noise-free channels with every stream and chain
+at one real level *v*, a residual delay of +100 ns (ideal step -512), CFO 0
+and common phase 0, the reference model's *rho* lies within 10 LSB of the
+ideal step for *v* of 1,500 to 4,000 at 20 and 320 MHz and every LTF count,
+is 3 LSB off at 320 MHz, 4 LTF and *v* = 2,000, 66 LSB off at 320 MHz, 8 LTF
+and *v* = 500, and 48 LSB off at 20 MHz, 6 LTF and *v* = 1,000, and is not
+meaningful below *v* = 1,500 (at 20 MHz, 1 LTF and *v* = 250 it reads 3).
+The error grows as stream 0's level falls, because ``rs(x0, 4)`` and the
+rounded product keep few bits. On a channel with delay spread *rho* also
+takes up stream 0's own mean delay, which is wanted.
 
 Estimate output
 ~~~~~~~~~~~~~~~
