@@ -172,8 +172,11 @@ Ordering
 The slave serves one transaction at a time. It takes a write when
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high, asserting
 ``s_axil_awready`` and ``s_axil_wready`` together for one cycle, and a read
-when ``s_axil_arvalid`` is high. A new transaction is taken only after the
-previous response has been accepted.
+when ``s_axil_arvalid`` is high. The access is carried out only if the valids
+are still high on the edge on which the ready outputs are high. A request
+whose valid falls before that edge, as a master's valids do in its reset, is
+not carried out and gets no response. A new transaction is taken only after
+the previous response has been accepted.
 
 ==========================================================  =============================
 Requests that meet                                          Outcome

@@ -79,7 +79,11 @@ module control_regs (
 
     wire take_write = (state == IDLE) & s_axil_awvalid & s_axil_wvalid & ~access_answer;
     wire take_read = (state == IDLE) & ~(s_axil_awvalid & s_axil_wvalid) & s_axil_arvalid & ~access_answer;
-    wire local_write = (state == WRITE_TAKE) & ~core_access & full_strobe;
+
+    // an access is committed only on the edge of its handshake, since a master in reset drops its valids
+    wire write_handshake = (state == WRITE_TAKE) & s_axil_awvalid & s_axil_wvalid;
+    wire read_handshake = (state == READ_TAKE) & s_axil_arvalid;
+    wire local_write = write_handshake & ~core_access & full_strobe;
     wire answered = (state == CORE_WAIT) & access_answer;
 
     // transaction state
@@ -101,7 +105,9 @@ module control_regs (
                     end
                 end
                 WRITE_TAKE: begin
-                    if (!full_strobe) begin
+                    if (!write_handshake) begin
+                        state <= IDLE;
+                    end else if (!full_strobe) begin
                         state <= WRITE_RESPONSE;
                         refused <= 1'b1;
                     end else if (core_access) begin
@@ -113,7 +119,9 @@ module control_regs (
                     end
                 end
                 READ_TAKE: begin
-                    if (core_access) begin
+                    if (!read_handshake) begin
+                        state <= IDLE;
+                    end else if (core_access) begin
                         state <= CORE_WAIT;
                         request <= 1'b1;
                     end else begin
@@ -231,7 +239,7 @@ module control_regs (
         end
     end
 
-    wire read_local = (state == READ_TAKE) & ~core_access;
+    wire read_local = read_handshake & ~core_access;
     wire read_core = answered & ~is_write;
     wire rdata_clk;
 
