@@ -129,18 +129,13 @@ module core_access (
     end
 
     // each event is held for two core cycles, which exactly one reg_clk edge sees
+    // no reset here, so that an event of the last edges before a core reset still reaches IRQ_STATUS
+    // the events are low in reset, which clears these stages within three cycles after power-up
     always @(posedge clk) begin
-        if (rst) begin
-            done_delayed <= 1'b0;
-            done_stretched <= 1'b0;
-            error_delayed <= 1'b0;
-            error_stretched <= 1'b0;
-        end else begin
-            done_delayed <= ndp_done;
-            done_stretched <= ndp_done | done_delayed;
-            error_delayed <= frame_error;
-            error_stretched <= frame_error | error_delayed;
-        end
+        done_delayed <= ndp_done;
+        done_stretched <= ndp_done | done_delayed;
+        error_delayed <= frame_error;
+        error_stretched <= frame_error | error_delayed;
     end
 
     assign done_event = done_stretched;

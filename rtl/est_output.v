@@ -105,7 +105,6 @@ module est_output #(parameter LANES = 2) (
             holding <= 1'b0;
             advance <= 1'b1;
             beat <= 11'd0;
-            done_pulse <= 1'b0;
         end else begin
             count <= next_count;
             holding <= (next_count != 2'd0);
@@ -113,8 +112,12 @@ module est_output #(parameter LANES = 2) (
             if (fill_high) begin
                 beat <= row_last ? 11'd0 : beat + 11'd1;
             end
-            done_pulse <= taken & m_est_tlast;
         end
+    end
+
+    // out of the core reset, so that a last beat taken on the edge before the reset acts is counted
+    always @(posedge clk) begin
+        done_pulse <= taken & m_est_tlast;
     end
 
     assign m_est_tvalid = holding & ~rst;

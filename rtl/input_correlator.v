@@ -216,7 +216,6 @@ module input_correlator (
             state <= IDLE;
             gap <= 2'd0;
             ready <= 1'b0;
-            error_pulse <= 1'b0;
             start_pulse <= 1'b0;
             passes_pulse <= 1'b0;
             symbol_pulse <= 1'b0;
@@ -225,12 +224,16 @@ module input_correlator (
             state <= state_next;
             gap <= gap_next;
             ready <= (gap_next == 2'd0) & (((state_next == IDLE) & enable) | (state_next == RECEIVE));
-            error_pulse <= (idle_start & ~ndp_begin) | broken_beat;
             start_pulse <= ndp_begin;
             passes_pulse <= (state == DRAIN) & drained;
             symbol_pulse <= good_beat & symbol_last_next & ~ndp_last_next;
             beat_pulse <= good_beat;
         end
+    end
+
+    // out of the core reset, so that a framing error on the edge before the reset acts is counted
+    always @(posedge clk) begin
+        error_pulse <= (idle_start & ~ndp_begin) | broken_beat;
     end
 
     // beat, tone and pilot counters
