@@ -197,9 +197,11 @@ new NDP offered while the passes run                        ``s_fft_tready`` is 
                                                             the last estimate beat of the
                                                             NDP in progress is taken
 start beat during receive                                   the NDP in progress is dropped
-                                                            and counted as a framing
-                                                            error; the start beat is
-                                                            discarded
+                                                            and counted as one framing
+                                                            error; the start beat begins
+                                                            a new NDP if its descriptor
+                                                            is valid, ``s_fft_tlast`` is
+                                                            clear and ENABLE is 1
 ==========================================================  =============================
 
 Resets at the ports

@@ -124,14 +124,16 @@ CFO phase step      23:8      phase advance from symbol 0 to symbol 1
 
 The input has three states. In *idle* it waits for a start beat, and
 discards every other beat. A start beat with a valid descriptor begins the
-NDP in *receive*. In *receive*, beat *j* of symbol *n* must have
-``s_fft_tlast`` set exactly when *j* = *N* - 1. A beat that breaks this rule,
-a start beat, or a start beat with an invalid descriptor is a framing error:
-the error is counted, and the input returns to *idle*. A start beat that
-arrives in *receive* ends the NDP in progress with a framing error and is
-itself discarded. A start beat with ``s_fft_tlast`` set is a framing error,
-since no symbol is one beat long. After the last beat of symbol *N_LTF* - 1 the input waits
-in *passes* until the last estimate beat has been taken.
+NDP in *receive*. A start beat with an invalid descriptor, or with
+``s_fft_tlast`` set, since no symbol is one beat long, is a framing error: the
+error is counted, and the input stays in *idle*. In *receive*, beat *j* of
+symbol *n* must have ``s_fft_tlast`` set exactly when *j* = *N* - 1. A beat
+that breaks this rule is a framing error, and the input returns to *idle*. A
+start beat that arrives in *receive* ends the NDP in progress with one framing
+error. If its descriptor is valid, ``s_fft_tlast`` is clear and CTRL.ENABLE is
+1, it then begins a new NDP as a start beat in *idle* does, and otherwise the
+input returns to *idle*. After the last beat of symbol *N_LTF* - 1 the input
+waits in *passes* until the last estimate beat has been taken.
 
 The input accepts at most one beat every fourth cycle: after a beat is
 accepted, ``s_fft_tready`` is low for the next three cycles. It is also low

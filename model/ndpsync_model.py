@@ -197,24 +197,30 @@ class NdpSync:
         if self.ndp is None:
             if not self.enable:
                 return False
-            if not start:
-                return True
-            code = tuser >> 1 & 7
-            ltf_count = tuser >> 4 & 15
-            # the start beat is beat 0 of symbol 0, so tlast must be low
-            if code > 4 or ltf_count not in LTF_COUNTS or tlast:
-                self.errors += 1
-                return True
-            self.begin(code, ltf_count, tuser >> 8 & 0xFFFF)
-            self.receive(tdata)
+            if start:
+                self.start(tdata, tuser, tlast)
             return True
 
         if start or bool(tlast) != (self.beat == self.plan.size - 1):
             self.errors += 1
             self.ndp = None
+            # a start beat in receive ends the NDP with one error and may begin the next
+            if start and self.enable:
+                self.start(tdata, tuser, tlast, counted=True)
             return True
         self.receive(tdata)
         return True
+
+    def start(self, tdata, tuser, tlast, counted=False):
+        code = tuser >> 1 & 7
+        ltf_count = tuser >> 4 & 15
+        # the start beat is beat 0 of symbol 0, so tlast must be low
+        if code > 4 or ltf_count not in LTF_COUNTS or tlast:
+            if not counted:
+                self.errors += 1
+            return
+        self.begin(code, ltf_count, tuser >> 8 & 0xFFFF)
+        self.receive(tdata)
 
     def begin(self, code, ltf_count, cfo_step):
         self.plan = PLANS[code]

@@ -173,8 +173,11 @@ module input_correlator (
     wire       descriptor_valid = (new_bandwidth <= 3'd4) & count_valid;
 
     wire idle_start = accept & (state == IDLE) & start_bit;
-    wire ndp_begin = idle_start & descriptor_valid & ~s_fft_tlast;
     wire receive_beat = accept & (state == RECEIVE);
+
+    // a start beat in receive also ends the NDP in progress, counted among the broken beats
+    wire start_allowed = (state == IDLE) | ((state == RECEIVE) & enable);
+    wire ndp_begin = accept & start_bit & start_allowed & descriptor_valid & ~s_fft_tlast;
     wire broken_beat = receive_beat & (start_bit | (s_fft_tlast != symbol_last_next));
     wire good_beat = receive_beat & ~broken_beat;
     wire drained = writes_idle & ~beat_pulse & ~chain_active & ~chain_valid;
@@ -191,7 +194,7 @@ module input_correlator (
             end
             RECEIVE: begin
                 if (broken_beat) begin
-                    state_next = IDLE;
+                    state_next = ndp_begin ? RECEIVE : IDLE;
                 end else if (good_beat & ndp_last_next) begin
                     state_next = DRAIN;
                 end

@@ -78,8 +78,10 @@ module phase_tracker (
     wire [1:0] chain = first_step ? 2'd0 : step;
     wire       stepping = first_step | step_active;
 
+    // a new NDP can begin four cycles after the last beat of a dropped one, so its start
+    // clears the steps, the pipeline and the angle request that the dropped NDP left in flight
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | ndp_start) begin
             step_active <= 1'b0;
             step <= 2'd0;
         end else if (first_step) begin
@@ -109,7 +111,7 @@ module phase_tracker (
 
     // correlation pipeline
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | ndp_start) begin
             load_valid <= 1'b0;
             operand_valid <= 1'b0;
             partial_valid <= 1'b0;
@@ -220,7 +222,7 @@ module phase_tracker (
             request <= 1'b0;
             waiting <= 1'b0;
         end else begin
-            request <= term_valid & term_last;
+            request <= term_valid & term_last & ~ndp_start;
             if (ndp_start) begin
                 waiting <= 1'b0;
             end else if (request) begin
