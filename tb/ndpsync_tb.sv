@@ -213,7 +213,13 @@ module ndpsync_tb;
     longint reg_reset_from = NEVER;
     longint reg_reset_until = NEVER;
 
+    // a domain that was checked when its reset is asserted stays checked on the two edges
+    // before its ports fall, because a transfer on those edges is still carried out
+    longint core_live_until = 0;
+    longint reg_live_until = 0;
+
     task automatic assert_core_reset();
+        core_live_until = core_checkable() ? core_edge + 2 : 0;
         core_rst_n = 0;
         core_reset_from = core_edge + 2;
         core_reset_until = NEVER;
@@ -225,6 +231,7 @@ module ndpsync_tb;
     endtask
 
     task automatic assert_reg_reset();
+        reg_live_until = reg_checkable() ? reg_edge + 2 : 0;
         reg_rst_n = 0;
         reg_reset_from = reg_edge + 2;
         reg_reset_until = NEVER;
@@ -244,11 +251,13 @@ module ndpsync_tb;
     endfunction
 
     function automatic bit core_checkable();
-        return core_reset_from != NEVER && core_reset_until != NEVER && core_edge >= core_reset_until;
+        return core_reset_from != NEVER && core_reset_until != NEVER && core_edge >= core_reset_until
+            || core_edge < core_live_until;
     endfunction
 
     function automatic bit reg_checkable();
-        return reg_reset_from != NEVER && reg_reset_until != NEVER && reg_edge >= reg_reset_until;
+        return reg_reset_from != NEVER && reg_reset_until != NEVER && reg_edge >= reg_reset_until
+            || reg_edge < reg_live_until;
     endfunction
 
     initial begin
@@ -369,6 +378,7 @@ module ndpsync_tb;
     longint last_accept_edge;
     longint ndp_first_accept_edge [MAX_NDPS];
     longint ndp_final_accept_edge [MAX_NDPS];
+    longint ndp_start_gap [MAX_NDPS];
     bit measuring_interval;
     bit valid_gap;
     longint max_input_interval;
@@ -434,6 +444,7 @@ module ndpsync_tb;
                 end
                 if (source_beat[158]) begin
                     ndp_first_accept_edge[source_beat[175:160]] = core_edge + 1;
+                    ndp_start_gap[source_beat[175:160]] = core_edge + 1 - last_accept_edge;
                     measuring_interval = 1;
                 end else if (measuring_interval && !valid_gap) begin
                     if (core_edge + 1 - last_accept_edge > max_input_interval) begin
@@ -899,7 +910,8 @@ module ndpsync_tb;
         end
     endtask
 
-    task automatic start_run();
+    // both resets held from power-up, left asserted
+    task automatic power_up();
         core_rst_n = 1;
         reg_rst_n = 1;
         scan_en = 0;
@@ -909,10 +921,23 @@ module ndpsync_tb;
         assert_core_reset();
         assert_reg_reset();
         reg_cycles(6);
+    endtask
+
+    task automatic start_run();
+        power_up();
         release_reg_reset();
         release_core_reset();
         reg_cycles(5);
         wait_core_reset_bit(0);
+    endtask
+
+    // every interrupt is enabled by now, so an event that no input made would show
+    task automatic check_quiet_power_up(input string order);
+        reg_cycles(20);
+        read_check(IRQ_STATUS, 0, OKAY, {"IRQ_STATUS after a power-up with ", order});
+        if (irq_seen) begin
+            fail({"irq rose after a power-up with ", order, " and no event"});
+        end
     endtask
 
     task automatic check_counts(input logic [31:0] ndps, input logic [31:0] errors, input string what);
@@ -1109,6 +1134,96 @@ module ndpsync_tb;
         check_counts(6, 0, "after the backpressure NDPs");
     endtask
 
+    // stall the sink until the NDP's last estimate beat is the one offered
+    task automatic hold_last_estimate(input int ndp);
+        while (!ndp_finished[ndp] && beats_left_in_ndp() > 4) begin
+            @(core_sample);
+        end
+        sink_stall = 1;
+        for (int i = 0; i < 20; i++) begin
+            core_cycles(4);
+            if (beats_left_in_ndp() <= 1) begin
+                break;
+            end
+            @(core_sample);
+            sink_stall = 0;
+            @(core_sample);
+            sink_stall = 1;
+        end
+        core_cycles(4);
+        if (beats_left_in_ndp() != 1 || m_est_tvalid !== 1'b1 || m_est_tlast !== 1'b1) begin
+            fail($sformatf("%s: the last estimate beat is not the one offered (%0d left, tvalid %b tlast %b)",
+                           ndp_name[ndp], beats_left_in_ndp(), m_est_tvalid, m_est_tlast));
+        end
+    endtask
+
+    // the last estimate beat, or a start beat with bandwidth code 6, is offered for one
+    // edge alone, where E0 is the last edge before the assertion and E1 the first after it.
+    task automatic event_at_core_reset(input bit framing, input int taken_on, input bit e1_on_reg_clk);
+        int ndp;
+        longint e0;
+        logic [31:0] status;
+        string what;
+
+        what = $sformatf("%s taken on E%0d of a core reset, E1 %s reg_clk edge",
+                         framing ? "a bad start beat" : "the last estimate beat", taken_on, e1_on_reg_clk ? "a" : "not a");
+        write_register(IRQ_STATUS, 32'h3);
+        if (!framing) begin
+            load_case("b20_l1");
+            send_case(ndp);
+            hold_last_estimate(ndp);
+        end
+
+        // reg_clk is still high at the sample point before an edge that follows a reg_clk edge
+        @(core_sample);
+        while (reg_clk !== !e1_on_reg_clk) begin
+            @(core_sample);
+        end
+        for (int point = -1; point <= 2; point++) begin
+            if (point == taken_on - 1) begin
+                if (framing) begin
+                    send_beat(descriptor(6, 1), 0, '0);
+                end else begin
+                    sink_stall = 0;
+                end
+            end
+            if (point == taken_on) begin
+                sink_stall = 1;
+            end
+            if (point == 0) begin
+                e0 = core_edge + 1;
+                core_random_instant();
+                assert_core_reset();
+            end
+            if (point < 2) begin
+                @(core_sample);
+            end
+        end
+        core_cycles(6);
+        core_random_instant();
+        release_core_reset();
+        core_cycles(5);
+        wait_core_reset_bit(0);
+        sink_stall = 0;
+
+        if (framing && last_accept_edge != e0 + taken_on) begin
+            fail($sformatf("%s: the beat was taken at edge %0d, E0 is edge %0d", what, last_accept_edge, e0));
+            drop_pending_ndps();
+        end
+        if (!framing && (!ndp_finished[ndp] || ndp_last_output_edge[ndp] != e0 + taken_on)) begin
+            fail($sformatf("%s: the beat was %s, E0 is edge %0d", what,
+                           ndp_finished[ndp] ? $sformatf("taken at edge %0d", ndp_last_output_edge[ndp]) : "not taken", e0));
+            drop_pending_ndps();
+        end
+        read_register(IRQ_STATUS, status);
+        if (status !== (framing ? 32'h2 : 32'h1)) begin
+            fail($sformatf("IRQ_STATUS %h after %s, expected %s alone", status, what, framing ? "FRAME_ERROR" : "DONE"));
+        end
+        if (irq !== 1'b1) begin
+            fail($sformatf("irq low after %s with both enables set", what));
+        end
+    endtask
+
     // core reset alone
     task automatic run_core_reset();
         int ndp;
@@ -1122,9 +1237,19 @@ module ndpsync_tb;
         int delay;
 
         watchdog_cycles = 120000;
-        start_run();
-        write_table();
+
+        // core side out of reset first
+        power_up();
+        irq_seen = 0;
+        core_random_instant();
+        release_core_reset();
+        core_cycles(20);
+        release_reg_reset();
+        reg_cycles(5);
+        wait_core_reset_bit(0);
         write_register(IRQ_ENABLE, 32'h3);
+        check_quiet_power_up("the core released first");
+        write_table();
 
         // counters away from zero
         load_case("b20_l2");
@@ -1137,6 +1262,7 @@ module ndpsync_tb;
         wait_source_idle(100);
         core_cycles(10);
         check_counts(1, 1, "before the core resets");
+        read_check(IRQ_STATUS, 32'h3, OKAY, "IRQ_STATUS after an NDP and a framing error");
 
         // during symbol 3 of an 8-LTF NDP
         load_case("b20_l8");
@@ -1274,6 +1400,14 @@ module ndpsync_tb;
         check_counts(1, 0, "after the last core reset");
         read_check(CTRL, ctrl, OKAY, "CTRL at the end");
 
+        // events on the first edges of a core reset
+        for (int kind = 0; kind < 2; kind++) begin
+            for (int edge_number = 0; edge_number < 3; edge_number++) begin
+                event_at_core_reset(kind == 1, edge_number, 0);
+                event_at_core_reset(kind == 1, edge_number, 1);
+            end
+        end
+
         // with scan_mode set
         // the synchronizer is bypassed, so the ports may rise after the second edge
         // that follows the release rather than the fourth.
@@ -1294,6 +1428,59 @@ module ndpsync_tb;
         check_counts(1, 0, "after the core reset in scan mode");
     endtask
 
+    // the master shares the register reset, so it takes its valids down as the reset is
+    // asserted, before R1 for no transfer or after R1 for a handshake there. R0 is the
+    // edge after which the ready is seen.
+    task automatic access_into_reg_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                         input bit complete);
+        int waited;
+        @(reg_drive);
+        s_axil_awvalid = write;
+        s_axil_wvalid = write;
+        s_axil_awaddr = address;
+        s_axil_wdata = data;
+        s_axil_wstrb = 4'hF;
+        s_axil_arvalid = !write;
+        s_axil_araddr = address;
+        s_axil_bready = 0;
+        s_axil_rready = 0;
+        waited = 0;
+        @(reg_drive);
+        while ((write ? s_axil_awready : s_axil_arready) !== 1'b1) begin
+            if (++waited > AXI_TIMEOUT) begin
+                fail($sformatf("%s of %h: no ready after %0d register cycles", write ? "write" : "read", address, AXI_TIMEOUT));
+                break;
+            end
+            @(reg_drive);
+        end
+        if (complete) begin
+            @(reg_drive);
+            s_axil_awvalid = 0;
+            s_axil_wvalid = 0;
+            s_axil_arvalid = 0;
+        end
+        #(random_range(1, 4 * half_ps - 2 * quarter_ps - 1) / 1000.0);
+        assert_reg_reset();
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+        s_axil_arvalid = 0;
+        reg_cycles(6);
+        @(reg_drive);
+        #(random_range(1, 4 * half_ps - 2 * quarter_ps - 1) / 1000.0);
+        release_reg_reset();
+        reg_cycles(5);
+        wait_core_reset_bit(0);
+    endtask
+
+    task automatic start_held_until_enable(input int ndp, input longint earlier, input string what);
+        if (accepted_beats != earlier) begin
+            fail({"a start beat was taken ", what});
+        end
+        write_register(CTRL, case_ctrl());
+        wait_ndp(ndp, 20000);
+        check_ramp(ndp);
+    endtask
+
     // register reset alone
     task automatic run_reg_reset();
         int ndp;
@@ -1303,6 +1490,7 @@ module ndpsync_tb;
         logic [31:0] status;
         logic [31:0] data;
         logic [1:0] response;
+        logic [63:0] written;
 
         watchdog_cycles = 60000;
         start_run();
@@ -1390,22 +1578,46 @@ module ndpsync_tb;
         earlier = accepted_beats;
         send_case(next);
         core_cycles(200);
-        if (accepted_beats != earlier) begin
-            fail("a start beat was taken with CTRL.ENABLE cleared by the register reset");
-        end
-        write_register(CTRL, case_ctrl());
-        wait_ndp(next, 20000);
-        check_ramp(next);
+        start_held_until_enable(next, earlier, "with CTRL.ENABLE cleared by the register reset");
 
         // the staging register was cleared
         write_register(LTF_TABLE + 12'(8 * 125 + 4), 32'hA5C3_0F96);
         check_table_word(125, 64'hA5C3_0F96_0000_0000, "table word written with a cleared staging register");
         write_table_word(125, ltf_table[125]);
         check_counts(3, 1, "after the register reset");
+
+        // accesses whose ready rose on the last edge before a register reset
+        written = {random_next(), random_next()};
+        write_register(LTF_TABLE + 12'(8 * 124), written[31:0]);
+        access_into_reg_reset(1, LTF_TABLE + 12'(8 * 124 + 4), written[63:32], 0);
+        check_table_word(124, ltf_table[124], "table word whose upper write a register reset cut off");
+
+        load_case("b20_l1");
+        earlier = accepted_beats;
+        send_case(ndp);
+        core_cycles(20);
+        access_into_reg_reset(1, CTRL, case_ctrl(), 0);
+        start_held_until_enable(ndp, earlier, "after a CTRL write that a register reset cut off");
+
+        access_into_reg_reset(1, LTF_TABLE + 12'(8 * 124), written[31:0], 0);
+        access_into_reg_reset(1, NDP_COUNT, 32'h0000_1234, 0);
+        access_into_reg_reset(0, ID, 0, 0);
+        access_into_reg_reset(0, NDP_COUNT, 0, 0);
+        read_check(ERROR_COUNT, 1, OKAY, "ERROR_COUNT after a read of NDP_COUNT that a register reset cut off");
+        access_into_reg_reset(0, LTF_TABLE + 12'(8 * 3 + 4), 0, 0);
+        check_table_word(5, ltf_table[5], "table word read after a table read that a register reset cut off");
+        check_counts(4, 1, "after the accesses that register resets cut off");
+
+        // a write that completes on the edge before the assertion
+        write_register(LTF_TABLE + 12'(8 * 124), written[31:0]);
+        access_into_reg_reset(1, LTF_TABLE + 12'(8 * 124 + 4), written[63:32], 1);
+        check_table_word(124, written, "table word written on the edge before a register reset");
+        write_table_word(124, ltf_table[124]);
     endtask
 
     // framing errors
     logic [31:0] frame_errors;
+    logic [31:0] frame_ndps;
 
     task automatic good_ndp_after(input string what, input int new_errors);
         int ndp;
@@ -1417,6 +1629,7 @@ module ndpsync_tb;
         send_case(ndp);
         wait_ndp(ndp, 20000);
         check_ramp(ndp);
+        frame_ndps++;
         frame_errors += 32'(new_errors);
         read_check(ERROR_COUNT, frame_errors, OKAY, {"ERROR_COUNT after ", what});
         read_register(IRQ_STATUS, status);
@@ -1438,17 +1651,48 @@ module ndpsync_tb;
         return {case_input[0][151:136], 4'(ltfs), 3'(bandwidth), 1'b1};
     endfunction
 
+    // the first beats of one case, then the whole of another, whose start beat comes at
+    // the next beat slot or a number of cycles after the input has taken the first part
+    task automatic cut_by_start(input string cut_name, input int beats, input string name, input int delay,
+                                input string what);
+        int ndp;
+        int timeout;
+        write_register(IRQ_STATUS, 32'h3);
+        load_case(cut_name);
+        send_beats(0, beats);
+        if (delay > 0) begin
+            wait_source_idle(4 * beats + 100);
+            core_cycles(delay);
+        end
+        load_case(name);
+        send_case(ndp);
+        timeout = 4 * (beats + case_input_beats + case_output_beats) + 2000;
+        wait_ndp(ndp, timeout);
+        check_ramp(ndp);
+        if (delay == 0 && ndp_start_gap[ndp] != 4) begin
+            fail($sformatf("%s: the start beat of %s was taken %0d cycles after the last beat of %s, not at the next slot",
+                           what, name, ndp_start_gap[ndp], cut_name));
+        end
+        frame_ndps++;
+        frame_errors++;
+        check_counts(frame_ndps, frame_errors, what);
+        read_check(IRQ_STATUS, 32'h3, OKAY, {"IRQ_STATUS after ", what});
+        write_register(IRQ_STATUS, 32'h3);
+    endtask
+
     task automatic run_framing();
         int bad_bandwidths[3] = '{5, 6, 7};
         int bad_counts[6] = '{0, 3, 5, 7, 9, 15};
         logic [159:0] beat;
+        longint earlier;
 
-        watchdog_cycles = 380000;
+        watchdog_cycles = 600000;
         start_run();
         write_table();
         write_register(IRQ_ENABLE, 32'h2);
         write_register(CTRL, 32'h1);
         frame_errors = 0;
+        frame_ndps = 0;
         good_ndp_after("a first NDP", 0);
 
         // a symbol one beat short
@@ -1488,17 +1732,51 @@ module ndpsync_tb;
         end
         good_ndp_after("invalid LTF counts", 6);
 
-        // a start beat in the middle of an NDP, valid and invalid
-        load_case("b20_l2");
-        send_beats(0, 400);
-        load_case("b20_l1");
-        send_beats(0, 256);
-        good_ndp_after("a start beat in receive", 1);
+        // a start beat in receive ends the NDP and begins the next
+        cut_by_start("b20_l2", 400, "b20_l1", 0, "a start beat in symbol 1");
+        cut_by_start("b20_l2", 151, "b20_l1", 600, "an NDP that stopped after beat 150");
+        good_ndp_after("the NDPs begun in receive", 0);
+
+        // start beats in receive that leave the input in idle
         load_case("b20_l2");
         send_beats(0, 100);
         send_beat(descriptor(6, 2), 0, case_input[0][127:0]);
         send_beats(100, 20);
         good_ndp_after("an invalid start beat in receive", 1);
+        load_case("b20_l2");
+        send_beats(0, 100);
+        send_beat(descriptor(0, 1), 1, case_input[0][127:0]);
+        send_beats(100, 20);
+        good_ndp_after("a start beat with tlast set in receive", 1);
+
+        load_case("b20_l2");
+        earlier = accepted_beats;
+        send_beats(0, 100);
+        wait (accepted_beats >= earlier + 10);
+        write_register(CTRL, 32'h0);
+        load_case("b20_l1");
+        send_beats(0, 40);
+        for (int i = 0; i < 2000 && accepted_beats < earlier + 101; i++) begin
+            @(core_sample);
+        end
+        core_cycles(100);
+        if (accepted_beats != earlier + 101) begin
+            fail($sformatf("%0d beats taken from an NDP cut by a start beat with CTRL.ENABLE clear, expected 100 and the start beat",
+                           accepted_beats - earlier));
+        end
+        write_register(CTRL, 32'h1);
+        good_ndp_after("a start beat in receive with CTRL.ENABLE clear", 1);
+
+        // the dropped NDP's work still in flight at the start beat
+        // at the slot after a symbol's last pilot, that symbol's angle is still being formed.
+        cut_by_start("b20_l4", 256 + 245, "b20_l2", 0, "a start beat after the last pilot of symbol 1 at 20 MHz");
+        cut_by_start("b40_l6", 2 * 512 + 495, "b20_l4", 0, "a start beat after the last pilot of symbol 2 at 40 MHz");
+        cut_by_start("b80_l4", 1024 + 981, "b40_l6", 0, "a start beat after the last pilot of symbol 1 at 80 MHz");
+        cut_by_start("b160_l6", 2048 + 2005, "b80_l4", 0, "a start beat after the last pilot of symbol 1 at 160 MHz");
+        cut_by_start("b40_l2", 495, "b20_l8", 0, "a start beat after the last pilot of symbol 0 at 40 MHz");
+        cut_by_start("b20_l8", 5 * 256, "b20_l6", 0, "a start beat after the last beat of symbol 4");
+        cut_by_start("b20_l2", 256 + 7, "b40_l2", 0, "a start beat after the first tone of symbol 1");
+        good_ndp_after("the NDPs cut with work in flight", 0);
 
         // tlast missing between symbols
         load_case("b20_l2");
@@ -1506,7 +1784,7 @@ module ndpsync_tb;
         send_beats(0, 255);
         send_beat(beat[151:128], 0, beat[127:0]);
         good_ndp_after("a missing tlast between symbols", 1);
-        check_counts(9, frame_errors, "after the framing errors");
+        check_counts(frame_ndps, frame_errors, "after the framing errors");
 
         // ERROR_COUNT saturates
         // one-beat NDPs with bad descriptors give an error every fourth cycle, the quickest way to 0xFFFF.
@@ -1530,7 +1808,7 @@ module ndpsync_tb;
         write_register(IRQ_STATUS, 32'h2);
         frame_errors = 32'hFFFF;
         good_ndp_after("a saturated ERROR_COUNT", 0);
-        check_counts(10, 32'hFFFF, "with ERROR_COUNT saturated");
+        check_counts(frame_ndps, 32'hFFFF, "with ERROR_COUNT saturated");
     endtask
 
     // registers
@@ -1666,15 +1944,8 @@ module ndpsync_tb;
         watchdog_cycles = 120000;
 
         // register side out of reset first
-        core_rst_n = 1;
-        reg_rst_n = 1;
-        scan_en = 0;
-        scan_mode = 0;
-        scan_in = '0;
-        @(core_drive);
-        assert_core_reset();
-        assert_reg_reset();
-        reg_cycles(6);
+        power_up();
+        irq_seen = 0;
         release_reg_reset();
         reg_cycles(5);
         read_check(STATUS, 32'h1, OKAY, "STATUS with the core in reset");
@@ -1685,10 +1956,13 @@ module ndpsync_tb;
         read_check(IRQ_STATUS, 0, OKAY, "IRQ_STATUS reset value");
         read_check(IRQ_ENABLE, 0, OKAY, "IRQ_ENABLE reset value");
         read_check(ID, ID_VALUE, OKAY, "ID with the core in reset");
+        write_register(IRQ_ENABLE, 32'h3);
         core_random_instant();
         release_core_reset();
         reg_cycles(5);
         wait_core_reset_bit(0);
+        check_quiet_power_up("the register side released first");
+        write_register(IRQ_ENABLE, 32'h0);
         read_check(STATUS, 0, OKAY, "STATUS out of reset");
         check_counts(0, 0, "reset values");
         read_check(RAMP, 0, OKAY, "RAMP reset value");
