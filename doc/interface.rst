@@ -105,7 +105,7 @@ Offset    Name          Access  Reset       Fields
                                             taken. [1] FRAME_ERROR: a framing error was
                                             found, also once ERROR_COUNT is saturated.
 0x00C     IRQ_ENABLE    RW      0           [1:0] enables for IRQ_STATUS.
-0x010     ID            RO      0x4E441200  [7:0] METAL_REVISION: metal revision.
+0x010     ID            RO      0x4E441300  [7:0] METAL_REVISION: metal revision.
                                             [15:8] BASE_RELEASE: base-layer release,
                                             major number in the upper nibble and minor
                                             in the lower. [31:16] BLOCK_CODE: block
@@ -130,7 +130,7 @@ the same in and out of either reset, and a read while the core is in reset
 answers OKAY with its value. Each bit of METAL_REVISION is taken from a pair
 of tie cells, one high and one low, and a metal-only revision can change the
 bit by joining it to the other cell. The reset column gives the value of
-release 1.2.
+release 1.3.
 
 Writing the LTF table
 ~~~~~~~~~~~~~~~~~~~~~

@@ -666,3 +666,10 @@ the bit by its wiring alone. The reason is review row E6: without such a
 register, software could not tell a metal-only revision from its base. The
 freeze closed again at commit b6e6c3e, which added the register, and the
 bench checks it in the registers, register-reset and core-reset tests.
+
+Release 1.3 reopens the freeze for three faults seen at the ports, review rows
+F1 to F3, each with a bench check that failed before the change: a register
+access cut off by a register reset (commit b9cf80d), the DONE and FRAME_ERROR
+events of the last two edges before a core reset (50f53e5), and a start beat in
+*receive* (694ba44). The new base layers raise BASE_RELEASE to 0x13 (review row
+F4). The freeze closed again at the commit that made that change.

@@ -42,7 +42,7 @@ module control_regs (
 
     // ID register: block code, base-layer release, and the metal revision from its tie pairs
     localparam [15:0] BLOCK_CODE = 16'h4E44;
-    localparam [7:0] BASE_RELEASE = 8'h12;
+    localparam [7:0] BASE_RELEASE = 8'h13;
     localparam [7:0] METAL_REVISION = 8'h00;
 
     localparam IDLE = 3'd0;

@@ -17,7 +17,7 @@ module ndpsync_tb;
     localparam logic [11:0] RAMP = 12'h108;
     localparam logic [11:0] LTF_TABLE = 12'h400;
 
-    localparam logic [31:0] ID_VALUE = 32'h4E44_1200;
+    localparam logic [31:0] ID_VALUE = 32'h4E44_1300;
 
     localparam logic [1:0] OKAY = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
