@@ -244,9 +244,11 @@ if {[llength $trim]} {
     puts "eco: [llength $trim] hold buffers taken out, [llength $trimmed] nets rerouted"
     reroute $trimmed trim
 
-    # ends that the trim left under the margin on extracted wires get delay cells back, one at a time
+    # ends that the trim left under the margin on extracted wires get delay cells back, in a few passes, since
+    # a cell ahead of an end mends only the paths through its pin
     lassign [routed_figures 6_4_eco_restore] setup hold markers
-    if {$hold < $hold_margin} {
+    set pass 0
+    while {$hold < $hold_margin && $pass < $hold_restore_passes} {
         set text ""
         with_output_to_variable text {report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $hold_margin -format end -digits 2}
@@ -256,19 +258,43 @@ if {[llength $trim]} {
                 lappend pins $pin $slack
             }
         }
+
+        # Each delay cell goes on the latest input of the end's worst hold path whose setup slack covers the
+        # cell, since a cell at a register input that a long path also reaches costs that path its delay.
+        set sites {}
+        set moved 0
+        foreach {pin slack} $pins {
+            set site $pin
+            set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $pin] -group_path_count 1] 0]
+            if {$path_end ne ""} {
+                foreach point [lreverse [lrange [get_property $path_end points] 1 end-1]] {
+                    set point_pin [get_property $point pin]
+                    if {[get_property $point_pin direction] ne "input"} continue
+                    set setup [get_property $point_pin slack_max]
+                    if {$setup ne "" && $setup ne "INF" && $setup >= $eco_setup_margin + $hold_site_setup} {
+                        set site [get_full_name $point_pin]
+                        break
+                    }
+                }
+            }
+            if {$site ne $pin} { incr moved }
+            if {![dict exists $sites $site] || $slack < [dict get $sites $site]} { dict set sites $site $slack }
+        }
+
         set before [cell_places]
         remove_fillers
         global_route -start_incremental
-        set restored 0
-        foreach {pin slack} $pins {
+        dict for {site slack} $sites {
             set cell [lindex $hold_delay_cells [expr {$hold_margin - $slack > 12 ? 1 : 0}]]
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_restore -net_name hold_restore
-            incr restored
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $site] -buffer_name hold_restore -net_name hold_restore
         }
         detailed_placement
         set nets [changed_nets $before]
-        puts "eco: $restored delay cells put back at ends under the hold margin"
-        reroute $nets restore
+        incr pass
+        puts [format "eco: restore pass %d: ends under the hold margin %d, delay cells %d, ahead of their end %d" \
+            $pass [expr {[llength $pins] / 2}] [dict size $sites] $moved]
+        reroute $nets restore_$pass
+        lassign [routed_figures 6_4_eco_restore_$pass] setup hold markers
     }
 }
 

@@ -91,6 +91,9 @@ set hold_margin 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # slack that the ECO's trim of hold buffers keeps beyond the margin, for the wires that change
 set hold_trim_guard 3
+# setup slack beyond the ECO margin that a pin needs to take a restored delay cell (an HB2 takes 30 to 45 ps at SS)
+set hold_site_setup 50
+set hold_restore_passes 3
 
 # routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
