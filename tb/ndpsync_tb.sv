@@ -1651,12 +1651,30 @@ module ndpsync_tb;
         return {case_input[0][151:136], 4'(ltfs), 3'(bandwidth), 1'b1};
     endfunction
 
+    // the complete NDP after a cut and the cut's framing error, with the start beat's
+    // gap checked unless it is 0
+    task automatic check_after_cut(input int ndp, input int beats, input string cut_name, input int gap,
+                                   input string what);
+        int timeout;
+        timeout = 4 * (beats + case_input_beats + case_output_beats) + 2000;
+        wait_ndp(ndp, timeout);
+        check_ramp(ndp);
+        if (gap > 0 && ndp_start_gap[ndp] != gap) begin
+            fail($sformatf("%s: the start beat of %s was taken %0d cycles after the last beat of %s, not %0d",
+                           what, ndp_name[ndp], ndp_start_gap[ndp], cut_name, gap));
+        end
+        frame_ndps++;
+        frame_errors++;
+        check_counts(frame_ndps, frame_errors, what);
+        read_check(IRQ_STATUS, 32'h3, OKAY, {"IRQ_STATUS after ", what});
+        write_register(IRQ_STATUS, 32'h3);
+    endtask
+
     // the first beats of one case, then the whole of another, whose start beat comes at
     // the next beat slot or a number of cycles after the input has taken the first part
     task automatic cut_by_start(input string cut_name, input int beats, input string name, input int delay,
                                 input string what);
         int ndp;
-        int timeout;
         write_register(IRQ_STATUS, 32'h3);
         load_case(cut_name);
         send_beats(0, beats);
@@ -1666,18 +1684,26 @@ module ndpsync_tb;
         end
         load_case(name);
         send_case(ndp);
-        timeout = 4 * (beats + case_input_beats + case_output_beats) + 2000;
-        wait_ndp(ndp, timeout);
-        check_ramp(ndp);
-        if (delay == 0 && ndp_start_gap[ndp] != 4) begin
-            fail($sformatf("%s: the start beat of %s was taken %0d cycles after the last beat of %s, not at the next slot",
-                           what, name, ndp_start_gap[ndp], cut_name));
-        end
-        frame_ndps++;
-        frame_errors++;
-        check_counts(frame_ndps, frame_errors, what);
-        read_check(IRQ_STATUS, 32'h3, OKAY, {"IRQ_STATUS after ", what});
+        check_after_cut(ndp, beats, cut_name, delay == 0 ? 4 : 0, what);
+    endtask
+
+    // as cut_by_start, with the start beat taken exactly gap cycles after the last beat of the cut
+    task automatic cut_at_gap(input string cut_name, input int beats, input string name, input int gap,
+                              input string what);
+        int ndp;
         write_register(IRQ_STATUS, 32'h3);
+        load_case(cut_name);
+        send_beats(0, beats);
+        wait_source_idle(4 * beats + 100);
+
+        // the source takes a queued beat at the next drive point, so the beat is queued
+        // at the sample point two edges before the one it must be taken on
+        while (core_edge + 2 < last_accept_edge + gap) begin
+            @(core_sample);
+        end
+        load_case(name);
+        send_case(ndp);
+        check_after_cut(ndp, beats, cut_name, gap, what);
     endtask
 
     task automatic run_framing();
@@ -1776,6 +1802,12 @@ module ndpsync_tb;
         cut_by_start("b40_l2", 495, "b20_l8", 0, "a start beat after the last pilot of symbol 0 at 40 MHz");
         cut_by_start("b20_l8", 5 * 256, "b20_l6", 0, "a start beat after the last beat of symbol 4");
         cut_by_start("b20_l2", 256 + 7, "b40_l2", 0, "a start beat after the first tone of symbol 1");
+
+        // later start beats, while the last pilot's term and angle request are still in the tracker
+        for (int gap = 5; gap <= 14; gap++) begin
+            cut_at_gap("b20_l4", 256 + 245, "b20_l2", gap,
+                       $sformatf("a start beat %0d cycles after the last pilot of symbol 1 at 20 MHz", gap));
+        end
         good_ndp_after("the NDPs cut with work in flight", 0);
 
         // tlast missing between symbols
