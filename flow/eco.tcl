@@ -13,6 +13,10 @@ proc routed_figures {tag} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/$tag.spef
     read_spef $build_dir/$tag.spef
+    # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is
+    # read. The pads and taps of each round move that mean, so the SDC is read again on the new wires, as
+    # sign-off reads it on the final layout.
+    read_sdc $::func_sdc
     set ::marker_report $build_dir/reports/${tag}_drc.rpt
     run_hook router_markers
     set markers 0
@@ -296,6 +300,23 @@ if {[llength $trim]} {
         reroute $nets restore_$pass
         lassign [routed_figures 6_4_eco_restore_$pass] setup hold markers
     }
+}
+
+# setup ends that the trim and the restore left short get a setup repair alone, since a hold repair on
+# global-route estimates would put the trimmed buffers back
+set pass 0
+while {$setup < 0 && $pass < $late_setup_passes} {
+    set before [cell_places]
+    remove_fillers
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$late_repair_options
+    detailed_placement
+    set nets [changed_nets $before]
+    incr pass
+    puts "eco: late setup pass $pass, [llength $nets] nets rerouted"
+    reroute $nets late_$pass
+    lassign [routed_figures 6_4_eco_late_$pass] setup hold markers
 }
 
 # final figures

@@ -94,6 +94,7 @@ set hold_trim_guard 3
 # setup slack beyond the ECO margin that a pin needs to take a restored delay cell (an HB2 takes 30 to 45 ps at SS)
 set hold_site_setup 50
 set hold_restore_passes 3
+set late_setup_passes 2
 
 # routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
