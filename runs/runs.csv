@@ -43,3 +43,5 @@ drc-12-2,41a029c,rtl,sign-off DRC draw seed 2 (PASS),,,,,0,,drc_draws.rst
 drc-12-3,41a029c,rtl,sign-off DRC draw seed 3 (PASS),,,,,0,,drc_draws.rst
 drc-12-4,41a029c,rtl,sign-off DRC draw seed 4 (PASS),,,,,0,,drc_draws.rst
 release-5,41a029c (clean clone at d0bed67),rtl,release sign-off from a clean clone (PASS),5.6,0.0,3.5,0,0,14192,release.rst
+route-20-stopped,8d29b2c (clean clone),rtl,whole sign-off from a clean clone (FAIL slack; stopped),-0.3,,,0,0,,port_faults.rst
+route-20,41dd3b8 (clean clone),rtl,whole sign-off from a clean clone (FAIL ir),8.8,0.0,2.9,0,0,14180,signoff_final.rst
