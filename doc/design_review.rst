@@ -9,7 +9,8 @@ records after the first whole sign-off pass added R14 to R21, which concern
 the layout and its records rather than the plan, and the area recovery of
 release 1.1 added R22 to R27. The plan of release 1.2 (spare cells and an
 ID register) was reviewed before it was built, which gave E1 to E5, and
-its layout added E6 to E11. Each row gives the failing case, its
+its layout added E6 to E11. Three faults of release 1.2 seen at the ports
+gave F1 to F4 for release 1.3, and its layout F5. Each row gives the failing case, its
 severity, the change made to the plan, and the run or script that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -416,3 +417,64 @@ Bench runs are named by their ``+test`` argument.
        test swaps 0x010, now the ID register, for 0x018, so it still holds
        12 offsets. The model has no register reads and is unchanged.
      - the diff; ``registers`` (ID reads and writes, unused offsets)
+   * - F1
+     - A register access was carried out on the edge after the slave raised
+       its ready, whatever the valids were then. A master in reset drops its
+       valids, so a write of 0x404 + 8i cut off by a register reset still
+       wrote the LTF table, and a cut-off access below 0x100 got a response.
+     - serious
+     - The access is committed only on the edge where the valids and the
+       ready are both high, and the slave returns to idle otherwise (commit
+       b9cf80d). The interface states the rule under Ordering.
+     - ``reg_reset``: every kind of access cut off after its ready rose, and
+       one whose handshake completes just before the reset
+       (``runs/port_faults.rst``)
+   * - F2
+     - DONE and FRAME_ERROR of a transfer on the first two edges of a core
+       reset were lost, because the core reset cleared the event pulses and
+       their stretch towards the register domain on the third edge.
+     - serious
+     - The six event flops have no reset (50f53e5). Their inputs are low in
+       reset, so they clear within three cycles after power-up.
+     - ``core_reset``: a last estimate beat and a bad start beat on E0, E1
+       and E2 in both ``reg_clk`` phases, power-up with either reset
+       released first (``core_reset`` and ``registers``); the sign-off
+       netlist runs from random and all-ones start states
+   * - F3
+     - After an NDP cut short by the FFT, nothing but the next start beat
+       ended *receive*, and that start beat was discarded, so the next
+       complete NDP was lost too. Where the new NDP begins four cycles after
+       the last beat of the dropped one, the dropped NDP's pilot correlation
+       and angle request are still in the phase tracker's pipeline.
+     - serious
+     - A start beat in *receive* ends the NDP with one framing error and
+       begins a new one as in *idle* (694ba44), in the specification, the
+       interface, the model and the RTL. The NDP start clears the tracker's
+       steps, correlation pipeline and angle request.
+     - ``framing``: cuts after beat 150 and at the slot after a last pilot at
+       four bandwidths, among others, each followed by a complete NDP checked
+       bit-exactly; without the tracker's clear ``framing`` fails
+       (``runs/port_faults.rst``)
+   * - F4
+     - The mended block needs new base layers, and an ID that still read
+       0x4E44_1200 would not tell it from release 1.2, whose faults software
+       may have to work around.
+     - moderate
+     - BASE_RELEASE is raised to 0x13 (7252db5), so ID reads 0x4E44_1300. The
+       metal revision stays 0.
+     - ``registers``, ``reg_reset`` and ``core_reset`` read the new ID
+   * - F5
+     - On the new layout the ECO's hold restore put a delay cell at an angle
+       unit register input that the unit's longest setup path also reaches
+       (setup +3.3 ps to -3.4 ps on the router's extraction), and the ECO
+       counted the port budgets from the register nearest the mean arrival
+       of the routed stage's tree, which its own clock pads then moved: it
+       read +3.3 ps where sign-off read -0.3 ps into two clock gate enables.
+     - serious
+     - Each restored cell goes on the latest input of its end's worst hold
+       path with 50 ps of setup slack beyond the ECO margin, in up to three
+       passes (8d29b2c). The ECO reads the SDC again after each extraction,
+       and a setup repair alone follows the restore (41dd3b8).
+     - ``runs/port_faults.rst`` (setup +2.9 ps and hold +3.6 ps on the
+       router's extraction); the 1.3 record run (route-20: setup +8.8 ps, hold +2.9 ps at
+       sign-off, slack 42 of 42 items)

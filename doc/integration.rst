@@ -130,8 +130,9 @@ the clocks. The clock of the domain must run while its reset is asserted.
 Event                      Seen at the ports, counted in edges of the domain's own clock
 =========================  ==================================================================
 ``core_rst_n`` asserted    ``s_fft_tready`` and ``m_est_tvalid`` fall after the second edge,
-                           and the core logic resets on the third. The NDP in progress is
-                           dropped, and the registers keep their values.
+                           and the core logic resets on the third. A beat taken before then
+                           is carried out in full, with its DONE or FRAME_ERROR. The NDP in
+                           progress is dropped, and the registers keep their values.
 ``core_rst_n`` released    the core runs from the fifth edge and takes its first beat on the
                            sixth at the earliest
 ``reg_rst_n`` asserted     the AXI4-Lite ready and valid outputs and ``irq`` fall after the
@@ -150,8 +151,9 @@ ID register
 -----------
 
 The read-only register ID at offset 0x010 of the AXI4-Lite register space
-(``reg_clk`` domain) reads 0x4E44_1200 in release 1.2. Bits 31:16 hold the
-block code 0x4E44, bits 15:8 the base-layer release 0x12 and bits 7:0 the
+(``reg_clk`` domain) reads 0x4E44_1300 in release 1.3 (0x4E44_1200 in
+1.2). Bits 31:16 hold the
+block code 0x4E44, bits 15:8 the base-layer release 0x13 and bits 7:0 the
 metal revision 0x00. Software reads it to tell which release of the block
 it talks to. The register is described in the interface specification,
 section Registers.
@@ -160,7 +162,7 @@ Each of the eight metal revision bits is taken from a pair of kit tie cells,
 placed side by side beside the read-data flop of that bit.
 
 =============================================  ====================  ==========================
-Instance, bit *i*                              Cell                  Release 1.2
+Instance, bit *i*                              Cell                  Release 1.3
 =============================================  ====================  ==========================
 ``u_control.g_metal_rev[i].u_bit.u_high``      TIEHIx1_ASAP7_75t_L   output unconnected
 ``u_control.g_metal_rev[i].u_bit.u_low``       TIELOx1_ASAP7_75t_L   drives bit *i*
@@ -227,7 +229,7 @@ worse than the block alone would need to pad the worst ends.
 Metal-only fixes
 ----------------
 
-A later logic fix can be made on the routed database of release 1.2
+A later logic fix can be made on the routed database of release 1.3
 without new base layers, by wiring in spare cells that are already placed
 across the block. The fix follows the rule of a metal-only spin of this
 kit, which keeps the layers below V1 and may change V1 and all above it.
@@ -315,14 +317,14 @@ as special wires, and the changed nets are routed. Their wiring is then
 spliced back into the patched DEF.
 
 Each fix that reaches silicon increments the metal revision, to 0x01 for
-the first metal-only spin of release 1.2. The bits that change move their
+the first metal-only spin of release 1.3. The bits that change move their
 connection from ``u_low`` to ``u_high``, or back.
 
 Sign-off of a fix
 ~~~~~~~~~~~~~~~~~
 
 The patch is kept in ``eco/`` as a script run on the routed database of
-release 1.2. It has a separate sign-off configuration, with the same
+release 1.3. It has a separate sign-off configuration, with the same
 limits as the block and a ``[frozen]`` table that compares the final layout
 with the start::
 
@@ -330,7 +332,7 @@ with the start::
    start = "build/eco/start.def"
    keep = ["base_layers", "pins", "outline", "pin_order"]
 
-The start is a copy of the routed DEF of release 1.2, taken before the
+The start is a copy of the routed DEF of release 1.3, taken before the
 patch runs. ``base_layers`` holds the same cells in the same places, fill
 included, which is what makes the change metal-only. ``pins`` holds the
 pin shapes, ``outline`` the die and the core, and ``pin_order`` the edge
@@ -339,8 +341,10 @@ with a reason for each entry. The sign-off command checks the base layers
 itself, so the project keeps no base-layer check of its own.
 
 The configuration and the ``eco/`` script come with the first fix that has
-a reason (a report, a review or a failing test). Release 1.2 only makes
-such a fix possible.
+a reason (a report, a review or a failing test). No such fix has been
+made. The three faults of release 1.2 (the design review, rows F1 to F3)
+were mended in the RTL and laid out by a new run, which gave release 1.3
+its own base layers, so no patch of 1.2 exists.
 
 Hand-off views
 --------------

@@ -24,23 +24,35 @@ Run                              What it covers
                                  six- and eight-LTF NDPs held in pass 2
 ``core_reset`` (seeds 1, 2)      core reset in symbol 3 (R2), during output with
                                  ``m_est_tready`` low (R3), with an access pending (R4), between
-                                 clock edges (R13), accesses in the first cycle after it, and ID
-                                 in and after the reset
+                                 clock edges (R13), accesses in the first cycle after it, ID in
+                                 and after the reset, a last estimate beat and a bad start beat
+                                 taken on each of the last three edges before it acts in both
+                                 ``reg_clk`` phases (F2), and power-up with the core released
+                                 first
 ``reg_reset``                    register reset in mid-NDP with the latched RAMP_BYPASS, every
-                                 register from a non-reset value, accesses after it, ID after it
+                                 register from a non-reset value, accesses after it, ID after it,
+                                 and every kind of access whose valids fall in the master's reset
+                                 after the ready rose (F1), against one completed just before
 ``framing``                      short, long and unmarked symbols, invalid descriptors, a start
-                                 beat in mid-NDP, ERROR_COUNT saturation
+                                 beat in mid-NDP that begins the next NDP, an NDP cut after beat
+                                 150 and one cut at the slot after a last pilot at four
+                                 bandwidths, after a symbol's last beat and after a first tone,
+                                 each followed by a complete NDP checked bit-exactly (F3), the
+                                 next start beat swept over gaps of 5 to 14 cycles after a last
+                                 pilot, ERROR_COUNT saturation
 ``registers``                    every response case, the staging register, table accesses
-                                 during an NDP, write and read in one cycle, ENABLE, and ID in
-                                 and out of the core reset, after writes (OKAY, no effect) and
-                                 with a write offered in the same cycle
+                                 during an NDP, write and read in one cycle, ENABLE, ID in and
+                                 out of the core reset, after writes (OKAY, no effect) and with
+                                 a write offered in the same cycle, and power-up with the
+                                 register side released first
 ``ramp``                         residual delay of ±100 ns at 20 and 320 MHz, RAMP_BYPASS (R6)
 ``saturation``                   full-scale samples at every saturation point, and pilots of a
                                  few LSB that make every bit of the pilot correlation matter
 ===============================  ==============================================================
 
-Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. All eleven take about
-10 s in Verilator on the RTL at commit 2de8a5d.
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. All eleven took about
+10 s in Verilator on the RTL at commit 2de8a5d, and about 12 s at f23c0c7,
+with the checks of review rows F1 to F3.
 
 Coverage and mutants
 --------------------
@@ -60,7 +72,14 @@ same checks give 833 of 837 lines and 416 of 418 branches, with the same two
 points uncovered, and the same mutant figures. None of the drawn mutants
 falls in the ID logic.
 
-One control mutant survives: ``landing`` stuck at 1 in the enable of word
+On the RTL and bench of release 1.3 (the record run of 41dd3b8) the same
+checks give 831 of 835 lines and 418 of 420 branches, with the same two
+points uncovered, and catch 30 of 30 mutants and 20 of 20 in control
+logic. The record run of 8d29b2c, before the gap sweep of the ``framing``
+run, left one control mutant of the phase tracker's clear alive
+(``runs/port_faults.rst``).
+
+In release 1.2 one control mutant survived: ``landing`` stuck at 1 in the enable of word
 slot 0 of the write rotator. It reloads slot 0 in cycles where nothing lands
 and the last sampled beat has an even tone index. Between the real landing of
 tone 2w on chain 0 and the write of word w, the sampled tone stays 2w only
