@@ -203,6 +203,85 @@ proc retap_isolated {entry clock shift corner {prefix macro_tap}} {
 }
 array set ::clock_taps {macro_tap 0 branch_tap 0}
 
+# Tap buffers stand beside the driver of the net that they tap, so those of one driver gather on one or two
+# rails. Each toggles every edge into a long wire: eight of them in the top rows of a channel between two
+# macros, whose short rails reach the straps through two via stacks alone, dropped VDD by 2.06% there at
+# sign-off, where the rest of the block stayed under 1.5%. A tap in a row shorter than tap_row_length, or
+# that shares its rails with tap_rail_share others or more within tap_rail_reach (the pitch of the rail
+# stacks), is moved, in name order, to the nearest long row up to tap_row_steps row pairs above or below
+# whose rails carry the fewest; legalisation can move it again, so this is repeated up to tap_passes times.
+# Returns the number of moves.
+proc spread_taps {} {
+    global tap_rail_share tap_passes
+    set rows [[block] getRows]
+    set height [[[lindex $rows 0] getSite] getHeight]
+    set taps [lsort -dictionary [lmap inst [[block] getInsts] {
+        if {![regexp {^(macro_tap|branch_tap)_[0-9]+$} [$inst getName]]} continue
+        $inst getName
+    }]]
+    set total 0
+    for {set pass 1} {$pass <= $tap_passes} {incr pass} {
+        set moved 0
+        foreach name $taps {
+            set inst [[block] findInst $name]
+            lassign [$inst getLocation] x y
+            if {[long_row $rows $x $y] && [rail_taps $taps $name $x $y $height] < $tap_rail_share} continue
+            set site_y [tap_site $rows $taps $name $x $y $height]
+            if {$site_y == $y} continue
+            $inst setLocation $x $site_y
+            incr moved
+        }
+        detailed_placement
+        puts "taps: pass $pass, $moved of [llength $taps] moved"
+        incr total $moved
+        if {!$moved} break
+    }
+    return $total
+}
+
+# other taps within tap_rail_reach on the rails of the row at y (rows one apart share a rail)
+proc rail_taps {taps skip x y height} {
+    global tap_rail_reach
+    set reach [microns $tap_rail_reach]
+    set count 0
+    foreach name $taps {
+        if {$name eq $skip} continue
+        lassign [[[block] findInst $name] getLocation] tap_x tap_y
+        if {abs($tap_x - $x) <= $reach && abs($tap_y - $y) <= $height} { incr count }
+    }
+    return $count
+}
+
+# the long row, two rows at a time up or down from y, whose rails carry the fewest other taps; the nearest
+# wins a tie, and y itself stands only if its row is long
+proc tap_site {rows taps skip x y height} {
+    global tap_row_steps
+    set best ""
+    if {[long_row $rows $x $y]} { set best [list $y [rail_taps $taps $skip $x $y $height]] }
+    for {set step 1} {$step <= $tap_row_steps} {incr step} {
+        foreach sign {1 -1} {
+            set row_y [expr {$y + $sign * 2 * $step * $height}]
+            if {![long_row $rows $x $row_y]} continue
+            set count [rail_taps $taps $skip $x $row_y $height]
+            if {$best eq "" || $count < [lindex $best 1]} { set best [list $row_y $count] }
+        }
+    }
+    if {$best eq ""} { return $y }
+    lindex $best 0
+}
+
+# whether a row of at least tap_row_length starts at y and holds x
+proc long_row {rows x y} {
+    global tap_row_length
+    foreach row $rows {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x <= [$box xMax]} {
+            return [expr {[$box dx] >= [microns $tap_row_length]}]
+        }
+    }
+    return 0
+}
+
 # Register groups that leave the ungated tree late are fed from higher up their branch through a buffer of
 # their own, toward the clock's mean; returns the nets that lost a pin. The tree builder hung two
 # pair-channel gates 85 um apart on one small leaf buffer, and their registers came 34 ps after the mean on

@@ -237,6 +237,15 @@ set rounds 0
 while {$rounds < $eco_rounds && [eco_round $rounds]} { incr rounds }
 puts "eco: $rounds rounds"
 
+# tap buffers apart, ahead of the trim and restore that time them on their new wires
+set before [cell_places]
+remove_fillers
+global_route -start_incremental
+spread_taps
+set nets [changed_nets $before]
+puts "eco: [llength $nets] nets rerouted after the tap moves"
+reroute $nets spread
+
 # hold buffers in excess, after the last repair: no hold repair follows, since on global-route estimates it
 # would put them back
 lassign [routed_figures 6_4_eco_trim] setup hold markers

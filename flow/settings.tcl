@@ -78,6 +78,15 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_tap_delay 15
 # clock gates farther than this from the middle of their registers are moved there
 set clock_gate_reach 15
+# The ECO moves a tap buffer out of rows shorter than tap_row_length (the channels between macros, whose
+# rails have two via stacks), and one that shares its rails with tap_rail_share others within tap_rail_reach
+# (the pitch of the straps' rail stacks), to the nearest long row pair, up to tap_row_steps pairs above or
+# below, whose rails carry the fewest.
+set tap_row_length 30
+set tap_rail_share 2
+set tap_rail_reach 5.4
+set tap_row_steps 6
+set tap_passes 3
 set reg_clock_buffer BUFx4f_ASAP7_75t_L
 set reg_clock_step 15
 # The ECO pads port-register groups to within 6 ps of the mean, well inside the 35 ps bound, because
