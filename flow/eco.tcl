@@ -328,6 +328,54 @@ while {$setup < 0 && $pass < $late_setup_passes} {
     lassign [routed_figures 6_4_eco_late_$pass] setup hold markers
 }
 
+# Ends still short on extracted wires, which the estimates of the setup repair read within its margin: the
+# slowest cell of each such end's worst path whose master has an SLVT twin that synthesis may use takes it.
+# A twin has the same outline and pins, so no wire changes. (After 813de6b one end stood at -0.1 ps
+# extracted and +12.0 ps estimated, and a repair with the margin grown to cover it found 360 ends and was
+# taken back.)
+proc faster_twin {inst} {
+    global dont_use_cells
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} { return "" }
+    foreach pattern $dont_use_cells { if {[string match $pattern $twin]} { return "" } }
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} { return "" }
+    return $master
+}
+
+set pass 0
+while {$setup < 0 && $pass < $late_setup_passes} {
+    set swaps {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        set best ""
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst eq "NULL"} { set previous $arrival; continue }
+                set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+                set twin [faster_twin $inst]
+                if {$twin ne "" && $net ne "NULL" && [$net getSigType] ne "CLOCK" \
+                        && ($best eq "" || $arrival - $previous > [lindex $best 2])} {
+                    set best [list $inst $twin [expr {$arrival - $previous}]]
+                }
+            }
+            set previous $arrival
+        }
+        if {$best eq ""} continue
+        lassign $best inst twin
+        if {[dict exists $swaps [$inst getName]]} continue
+        dict set swaps [$inst getName] [$twin getName]
+        $inst swapMaster $twin
+    }
+    incr pass
+    puts "eco: threshold swap pass $pass, [dict size $swaps] cells: $swaps"
+    if {![dict size $swaps]} break
+    lassign [routed_figures 6_4_eco_swap_$pass] setup hold markers
+}
+
 # final figures
 routed_figures 6_final
 report_timing_classes $build_dir/reports/6_final_timing.rpt
