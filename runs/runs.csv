@@ -45,3 +45,9 @@ drc-12-4,41a029c,rtl,sign-off DRC draw seed 4 (PASS),,,,,0,,drc_draws.rst
 release-5,41a029c (clean clone at d0bed67),rtl,release sign-off from a clean clone (PASS),5.6,0.0,3.5,0,0,14192,release.rst
 route-20-stopped,8d29b2c (clean clone),rtl,whole sign-off from a clean clone (FAIL slack; stopped),-0.3,,,0,0,,port_faults.rst
 route-20,41dd3b8 (clean clone),rtl,whole sign-off from a clean clone (FAIL ir),8.8,0.0,2.9,0,0,14180,signoff_final.rst
+ir-13-1,41dd3b8 (uncommitted tree),rtl,routed ECO on the router's extraction (tap siting at every stage; dropped),-10.1,,-1.9,,0,,tap_drop.rst
+ir-13-2,41dd3b8 (uncommitted tree),rtl,sign-off ir check alone (FAIL 2.09% VDD),0.7,,2.9,,0,,tap_drop.rst
+ir-13-3,813de6b (uncommitted tree),rtl,sign-off ir and slack checks alone (PASS),5.5,,4.0,,0,,tap_drop.rst
+ir-13-4,813de6b (uncommitted tree),rtl,routed ECO on the router's extraction (late repair margin grown; dropped),-0.1,,5.3,,0,,tap_drop.rst
+ir-13-5,b972929 (uncommitted tree),rtl,routed ECO on the router's extraction (threshold swap),3.5,0.0,5.3,,0,,tap_drop.rst
+route-21,b972929 (clean clone),rtl,whole sign-off from a clean clone (PASS),9.3,0.0,4.0,0,0,14184,signoff_final.rst
