@@ -10,7 +10,7 @@ the layout and its records rather than the plan, and the area recovery of
 release 1.1 added R22 to R27. The plan of release 1.2 (spare cells and an
 ID register) was reviewed before it was built, which gave E1 to E5, and
 its layout added E6 to E11. Three faults of release 1.2 seen at the ports
-gave F1 to F4 for release 1.3, and its layout F5. Each row gives the failing case, its
+gave F1 to F4 for release 1.3, and its layout F5 and F6. Each row gives the failing case, its
 severity, the change made to the plan, and the run or script that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -478,3 +478,18 @@ Bench runs are named by their ``+test`` argument.
      - ``runs/port_faults.rst`` (setup +2.9 ps and hold +3.6 ps on the
        router's extraction); the 1.3 record run (route-20: setup +8.8 ps, hold +2.9 ps at
        sign-off, slack 42 of 42 items)
+   * - F6
+     - On the 1.3 layout eight macro clock taps stood beside the driver of
+       the net that they tap, in the top rows of the channel between the
+       banks of pair 5, whose short rails reach the straps through two via
+       stacks: the sign-off drop read 2.06% of VDD there (route-20), the only
+       failed check of that run.
+     - serious
+     - After the ECO rounds, taps in rows shorter than 30 um, or that share
+       their rails with two others within 5.4 um, move to the nearest long
+       row pair whose rails carry the fewest, and their nets are routed
+       again before the hold trim (813de6b). An end that extraction then
+       reads short while the repair's estimates read it within margin gets
+       its slowest data cell swapped to the SLVT twin (b972929).
+     - ``runs/tap_drop.rst`` (sign-off ir check alone: VDD 1.37%, VSS
+       1.26%); the whole run of b972929 in ``runs/signoff_final.rst``

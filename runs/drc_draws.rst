@@ -1,6 +1,40 @@
 DRC beyond the sampled windows
 ==============================
 
+Release 1.3
+-----------
+
+On the layout that commit b972929 builds, three further draws ran in the CI
+clone of b972929, whose routed DEF and SPEF equal those of the record run
+(route-21), each as ``signoff run signoff/ndpsync.toml --only drc --seed N
+-j 2 --out FOLDER``, all three beside the record run. Each passed; seed 1
+read::
+
+   PASS  drc          3 of 3 items passed, 4183 s
+           note: the deck ran on 219 of the die's 1092 windows; --seed draws others
+           note: 106924 markers lie in 14 rules that stock blocks break too, and are not judged
+
+======  =======  ==========  =========  =============  ============  ==========
+Seed    Windows  New         Markers    Stock markers  Stock rules   Time
+                 windows     outside
+                             stock
+======  =======  ==========  =========  =============  ============  ==========
+0       219      219         0          107,725        14            record run
+1       219      111         0          106,924        14            70 min
+2       219      75          0          106,608        14            69 min
+3       219      61          0          107,971        14            68 min
+======  =======  ==========  =========  =============  ============  ==========
+
+``scripts/drc_windows.py`` on the four folders (seed 0 is the record run's
+own draw) gave::
+
+   together: 466 of 1092 windows (42.7%)
+
+No draw found a marker outside the rules that stock blocks break too, so
+nothing stands in ``signoff/pending``. The other 626 windows were not
+checked on this layout. The four draws made on the layout of 8d29b2c were
+not repeated, since that layout was replaced.
+
 Release 1.2
 -----------
 

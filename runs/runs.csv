@@ -51,3 +51,6 @@ ir-13-3,813de6b (uncommitted tree),rtl,sign-off ir and slack checks alone (PASS)
 ir-13-4,813de6b (uncommitted tree),rtl,routed ECO on the router's extraction (late repair margin grown; dropped),-0.1,,5.3,,0,,tap_drop.rst
 ir-13-5,b972929 (uncommitted tree),rtl,routed ECO on the router's extraction (threshold swap),3.5,0.0,5.3,,0,,tap_drop.rst
 route-21,b972929 (clean clone),rtl,whole sign-off from a clean clone (PASS),9.3,0.0,4.0,0,0,14184,signoff_final.rst
+drc-13-1,b972929 (CI clone),rtl,sign-off DRC draw seed 1 (PASS),,,,,0,,drc_draws.rst
+drc-13-2,b972929 (CI clone),rtl,sign-off DRC draw seed 2 (PASS),,,,,0,,drc_draws.rst
+drc-13-3,b972929 (CI clone),rtl,sign-off DRC draw seed 3 (PASS),,,,,0,,drc_draws.rst

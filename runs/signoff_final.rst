@@ -1,6 +1,88 @@
 Whole sign-off of the routed layout
 ===================================
 
+Release 1.3
+-----------
+
+A clean clone of commit b972929 with an empty build folder, then ``make
+signoff SIGNOFF_FLAGS=--record``, which built the flow from synthesis to
+GDS at 8 threads and ran ``signoff run signoff/ndpsync.toml -j 8 --record``
+and every script of ``make routed-checks`` (run route-21). The clone stood
+where the locked copy of the limits is found, and the pending list was
+empty. Both modes were timed at the slow, typical and fast corners. The
+whole ``make`` took 123 min, with three further DRC draws beside it
+(``runs/drc_draws.rst``), and exited 0. The routed DEF and SPEF of the clone
+were byte for byte those of the CI clone of b972929 and of the trial build
+ir-13-5 (``runs/tap_drop.rst``). The sign-off command's last line read::
+
+   SIGNOFF PASS ndpsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Timing, clocks, layout, power and goals, the worst item of each kind::
+
+   pass setup/func/SS : 0.009342 ns (at least 0), u_backend.g_lane[0].u_unmap.g_part[1].g_stream[0].value[2]$_DFF_P_/QN to u_backend.g_lane[0].g_stream[0].u_rotator.imag_real[25]$_DFF_P_/D
+   pass output_setup/func/SS : 0.10126 ns (at least 0), u_control.request$_DFFE_PP_/QN to s_fft_tready
+   pass hold/func/FF : 0.004006 ns (at least 0), u_rotator.g_slot[2].slot_value[19]$_DFF_P_/QN to g_pair[5].u_channel.u_bank_a.u_macro/wd_in[83]
+   pass setup/shift/SS : 3.6062 ns (at least 0), s_fft_tvalid to u_correlator.u_sample_gate.u_icg/ENA
+   pass port_skew/func/SS/core_clk : 0.028117 ns (at most 0.03545), u_access.answer$_DFF_P_/CLK at 0.3199, mean 0.2917; 0 of 749 port registers over
+   pass slew/func/TT : 52.321 ps (at most 60), g_pair[1].u_channel.capture_data[41]$_DFF_P_/CLK; 0 of 11822 pins over
+   pass rules : 0 violations
+   pass drop/VDD : 1.3656 % (at most 2), 9.56 mV at clkbuf_leaf_64_core_clk (84.294, 86.13)
+   pass drop/VSS : 1.2633 % (at most 2), 8.84 mV at _100922_ (302.859, 85.86)
+   pass total : 117.8 mW on the run test=workload, mode func, corner TT
+   pass placed_cells : 99900 (at most 1.0129e+05)
+
+The project's scripts, from the same ``make signoff``::
+
+   LATENCY max 11 cycles from bank address register to estimate output register, bound 12
+   rtl: RESET-X PASS: no control output unknown in 64 cycles after reset
+   SCAN PASS: 16 chains shift, 2372 cycles
+   read data route (routed): worst 104.5 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[196], limit 160 um
+   SLVT share: 18,334 of 99,900 placed standard cells, 18.4%, limit 35%
+   pins: 826 placed, 826 listed, 0 faults
+   check_clock_slew: PASS: 18 macros; register 74.7 ps at slow, register 53.8 ps at typical, register 45.8 ps at fast, macro 51.3 ps at slow, macro 45.9 ps at typical, macro 43.3 ps at fast
+   build/flow/6_final.v: no instance shares its name with a net or port
+   farthest cell: _119187_ at (292.63, 247.45) um, 31.5 um from cluster 27 (logic strip), reach 33 um, mean 18.5 um over 98,626 cells, 0 beyond
+
+The first whole run of the 1.3 RTL (route-20), the same ``make`` in a clean
+clone of 41dd3b8, took about 112 min and read::
+
+   SIGNOFF FAIL ndpsync (not signed off): 27 passed; failed: ir
+   fail drop/VDD: 2.0607 % (at most 2), 14.4 mV at macro_tap_3 (143.208, 170.91)
+   pass drop/VSS: 1.4091 % (at most 2), 9.86 mV at clkbuf_2_0__f_core_clk (157.734, 185.76)
+
+Its cause, the fix of 813de6b and b972929 and the trials between are in
+``runs/tap_drop.rst`` (review row F6).
+
+=====================================  ===============  ===============  ===============
+Figure                                 41a029c          41dd3b8          b972929
+                                       (release 1.2,    (1.3 RTL,        (release 1.3,
+                                       route-19)        route-20)        route-21)
+=====================================  ===============  ===============  ===============
+Verdict                                PASS             FAIL (ir)        PASS
+Setup slack, func, slow corner         +5.6 ps          +8.8 ps          +9.3 ps
+Setup slack, shift, slow corner        +3,599 ps        +3,607 ps        +3,606 ps
+Hold slack, fast corner                +3.5 ps          +2.9 ps          +4.0 ps
+Port register skew, worst              13.2 ps          24.6 ps          28.1 ps
+Register clock-pin slew, typical       53.4 ps          51.9 ps          52.3 ps
+Static drop, VDD and VSS               1.15%, 1.55%     2.06%, 1.41%     1.37%, 1.26%
+Power on the workload                  116.6 mW         117.8 mW         117.8 mW
+Clock tree power, typical              4.71 mW          5.97 mW          5.97 mW
+Placed cells                           100,166          99,844           99,900
+Cell area                              14,192 um2       14,180 um2       14,184 um2
+Wire length                            974,213 um       977,819 um       977,924 um
+core_clk register spread, slow,        35.6 / 44.0 ps   81.8 / 71.0 ps   81.8 / 78.0 ps
+before / after the ECO (router)
+Sign-off ``clock_skew_ns`` figure      44.5 ps          69.1 ps          75.9 ps
+=====================================  ===============  ===============  ===============
+
+The register spread is the router's, from ``make clock-branches`` in the CI
+clone of b972929 and on 41dd3b8. Power at the typical corner was 103.74 mW
+in the macros, 5.56 mW in the registers, 5.97 mW in the clock tree and
+2.55 mW in logic, 2.71 mW of it leakage: against 1.2, the clock tree's share
+grew by 1.26 mW and the rest moved by -0.05 mW. The notes of the run were
+those of 1.2, with 107,725 stock markers in 14 rules in the deck's 219
+windows and 2,137 of 40,496 RTL compare points on 20,000 random cycles.
+
 Release 1.2
 -----------
 
