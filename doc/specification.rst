@@ -333,18 +333,19 @@ where *x0(t, c)* is stream 0 of chain *c* at tone *t* and the accumulator is
    A   = angle(acc)               (signed 16 bits)
    rho = rs(A, 2)                 (per-bin step, signed)
 
-The RAMP register shows *rho* as a 16-bit value, also when RAMP_BYPASS is
-set. A residual delay has the sign convention of the cyclic shift, so a delay
-of +100 ns gives *rho* near -512. The estimator's range is ±1.6 us, half a
-turn over four bins. On flat noise-free channels with every stream and chain
-at one real level *v*, a residual delay of +100 ns (ideal step -512), CFO 0
-and common phase 0, the reference model's *rho* lies within 10 LSB of the
-ideal step for *v* of 1,500 to 4,000 at 20 and 320 MHz and every LTF count,
-is 3 LSB off at 320 MHz, 4 LTF and *v* = 2,000, 66 LSB off at 320 MHz, 8 LTF
-and *v* = 500, and 48 LSB off at 20 MHz, 6 LTF and *v* = 1,000, and is not
-meaningful below *v* = 1,500 (at 20 MHz, 1 LTF and *v* = 250 it reads 3).
-The error grows as stream 0's level falls, because ``rs(x0, 4)`` and the
-rounded product keep few bits. On a channel with delay spread *rho* also
+The RAMP register shows *rho* as a 16-bit value, also when RAMP_BYPASS is set.
+A residual delay has the sign convention of the cyclic shift, so a delay of
++100 ns gives *rho* near -512. The estimator's range is ±1.6 us, half a turn
+over four bins. On flat noise-free channels with every stream and chain at one
+real level *v*, a residual delay of +100 ns (ideal step -512), CFO 0 and
+common phase 0, the reference model's *rho* lies within 12 LSB of the ideal
+step at 1, 2, 4 and 8 LTF, and within 21 LSB at 6 LTF, for every integer *v*
+from 1,500 to 4,000 at 20 and 320 MHz (within 10 LSB at every LTF count from
+*v* = 2,006 up), is 3 LSB off at 320 MHz, 4 LTF and *v* = 2,000, 66 LSB off at
+320 MHz, 8 LTF and *v* = 500, and 48 LSB off at 20 MHz, 6 LTF and *v* = 1,000,
+and is not meaningful below *v* = 1,500 (at 20 MHz, 1 LTF and *v* = 250 it
+reads 3). The error grows as stream 0's level falls, because ``rs(x0, 4)`` and
+the rounded product keep few bits. On a channel with delay spread *rho* also
 takes up stream 0's own mean delay, which is wanted.
 
 Estimate output
@@ -443,8 +444,10 @@ flop is the domain's reset. It drives every synchronous reset, every clock
 gate opened by reset, and the gating of the domain's ready outputs, all as
 timed paths, so assertion takes effect on a clock edge too. ``scan_mode``
 bypasses the synchronizer. Control registers reset synchronously, and
-datapath registers have no reset. A clock gate whose group holds reset flops
-is opened by its domain's reset.
+datapath registers have no reset. The DONE and FRAME_ERROR event flops (the
+pulses and their two-cycle stretch) have no reset either, so that an event of
+the last edges before a core reset still reaches IRQ_STATUS. A clock gate
+whose group holds reset flops is opened by its domain's reset.
 
 A **core reset** alone drops the NDP in progress, empties the estimate output
 and the read pipeline hold, clears the core's counters, holds

@@ -54,3 +54,4 @@ route-21,b972929 (clean clone),rtl,whole sign-off from a clean clone (PASS),9.3,
 drc-13-1,b972929 (CI clone),rtl,sign-off DRC draw seed 1 (PASS),,,,,0,,drc_draws.rst
 drc-13-2,b972929 (CI clone),rtl,sign-off DRC draw seed 2 (PASS),,,,,0,,drc_draws.rst
 drc-13-3,b972929 (CI clone),rtl,sign-off DRC draw seed 3 (PASS),,,,,0,,drc_draws.rst
+ramp-1,bbbe110 (model/ramp_levels.py),model,ramp error over every integer level 1500 to 4000 at 20 and 320 MHz and 1 to 8 LTF (worst 21 LSB at 6 LTF),,,,,,,../model/README.rst
