@@ -3,7 +3,7 @@ source flow/clock.tcl
 set clock_tree_built 1
 load_stage 6_3_route {slow fast}
 # Threshold swaps are allowed here alone: the ECO repairs a few failing paths on extracted wires, where a swap
-# beats a buffer and the cells that it swaps stay few.
+# beats a buffer, and the cells that it swaps stay few (release 1.2: the SLVT share moved from 18.1% to 19.0%).
 set_opt_config -keep_sizing_vt 0
 run_hook repair_effort
 
@@ -69,9 +69,24 @@ proc plan_capture_skew {margin} {
     set plan {}
     dict for {key want} $needed {
         set names [dict get $members $key]
+        set launch 1e9
+        set hold 1e9
         set port 0
-        foreach name $names { if {[dict exists $ports $name]} { set port 1 } }
-        lassign [register_slacks $names] launch hold
+        foreach name $names {
+            if {[dict exists $ports $name]} { set port 1 }
+            set inst [[block] findInst $name]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+                set pin [iterm_pin $iterm]
+                if {[$iterm isOutputSignal]} {
+                    set slack [get_property $pin slack_max]
+                    if {$slack ne "" && $slack < $launch} { set launch $slack }
+                } elseif {[[$iterm getMTerm] getName] ni {CLK SI SE}} {
+                    set slack [get_property $pin slack_min]
+                    if {$slack ne "" && $slack < $hold} { set hold $slack }
+                }
+            }
+        }
         set delay [expr {min($want, $launch - $margin, $hold - $hold_margin)}]
         puts [format "capture skew %s: %d registers, %.1f ps wanted, launch slack %.1f ps, hold slack %.1f ps%s" \
             $key [llength $names] $want $launch $hold [expr {$port ? ", port registers, left" : ""}]]
@@ -194,11 +209,12 @@ proc reroute {nets tag} {
 # whose pins changed. Markers between supply wires alone are left to the sign-off decks.
 proc eco_round {round} {
     global hold_margin macro_clock_offset clock_pad_step port_skew_target eco_setup_margin late_repair_options \
-        early_group_threshold
+        late_group_threshold
     lassign [routed_figures 6_4_eco_$round] setup hold markers
     set before [cell_places]
     set skew [plan_capture_skew $eco_setup_margin]
-    set pads [pad_early_groups core_clk slow $early_group_threshold $eco_setup_margin]
+    set left [steer_late_groups core_clk slow $late_group_threshold]
+    set pads [llength $left]
     incr pads [steer_macros $macro_clock_offset fast $clock_pad_step 1 early]
     foreach clock {core_clk reg_clk} { incr pads [steer_port_registers $clock slow $port_skew_target 1 early] }
     incr pads [apply_capture_skew $skew]
@@ -211,7 +227,7 @@ proc eco_round {round} {
     if {$pads || $short} { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$late_repair_options }
     if {$pads || $hold < 0} { repair_hold }
     detailed_placement
-    set touched [changed_nets $before]
+    set touched [lsort -unique [concat [changed_nets $before] $left]]
     puts "eco round $round: $pads clock pads and taps, [llength $touched] nets rerouted"
     reroute $touched $round
     return 1
@@ -314,8 +330,9 @@ while {$setup < 0 && $pass < $late_setup_passes} {
 
 # Ends still short on extracted wires, which the estimates of the setup repair read within its margin: the
 # slowest cell of each such end's worst path whose master has an SLVT twin that synthesis may use takes it.
-# A twin has the same outline and pins, so no wire changes; growing the repair's margin to cover such ends
-# instead would repair many ends that extraction reads as met.
+# A twin has the same outline and pins, so no wire changes. (After 813de6b one end stood at -0.1 ps
+# extracted and +12.0 ps estimated, and a repair with the margin grown to cover it found 360 ends and was
+# taken back.)
 proc faster_twin {inst} {
     global dont_use_cells
     set name [[$inst getMaster] getName]

@@ -74,12 +74,8 @@ set place_density 0.62
 # clock tree
 set macro_clock_offset 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# Delay from a tapped net to the pin that its tap buffer feeds, at the slow corner: the buffer's own delay
-# and its wire per micron from the tapped net's driver to that pin, as extraction reads them on the routed
-# layout; the fast corner's is that times tap_fast_scale.
-set tap_delay 22
-set tap_wire_delay 0.15
-set tap_fast_scale 0.65
+# delay of the buffer that a macro's clock takes from the net that it taps, as first guessed
+set macro_tap_delay 15
 # clock gates farther than this from the middle of their registers are moved there
 set clock_gate_reach 15
 # The ECO moves a tap buffer out of rows shorter than tap_row_length (the channels between macros, whose
@@ -93,8 +89,8 @@ set tap_row_steps 6
 set tap_passes 3
 set reg_clock_buffer BUFx4f_ASAP7_75t_L
 set reg_clock_step 15
-# The ECO pads port-register groups to within port_skew_target of the mean, well inside the port skew
-# bound, because an early capture register costs its input path setup.
+# The ECO pads port-register groups to within 6 ps of the mean, well inside the 35 ps bound, because
+# an early capture register costs its input path setup (-7.1 ps at sign-off with 10 ps).
 set port_skew_target 6
 set port_skew_move 12
 set clock_pad_buffer BUFx4f_ASAP7_75t_L
@@ -114,17 +110,9 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # eco
 set eco_rounds 3
-# core_clk register groups later than this behind the mean are fed from higher up their branch through a tap
-# of their own, in up to late_group_passes passes on global routes. The ECO moves no tap: every tap loads the
-# upper nets and delays the branches below them, and its long wire is timed there on placement estimates
-# until the round's route.
+# core_clk register groups later than this behind the mean, on global routes and on extracted wires, are
+# fed from higher up their branch
 set late_group_threshold 15
-set late_group_passes 3
-# how much earlier than wanted a late group's tap may bring it, for clock pads to take up
-set tap_overshoot 40
-# core_clk register groups earlier than this before the mean get clock pads toward it, on global routes after
-# the late groups' taps and on extracted wires in each ECO round
-set early_group_threshold 10
-# Sign-off's extraction can read setup a little below the router's on the same layout, so the ECO repairs
-# setup to a margin above zero.
+# Sign-off's extraction read setup 1.7 ps below the router's on the same layout, so the ECO repairs setup
+# to a margin above zero.
 set eco_setup_margin 5
