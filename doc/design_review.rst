@@ -493,3 +493,23 @@ Bench runs are named by their ``+test`` argument.
        its slowest data cell swapped to the SLVT twin (b972929).
      - ``runs/tap_drop.rst`` (sign-off ir check alone: VDD 1.37%, VSS
        1.26%); the whole run of b972929 in ``runs/signoff_final.rst``
+   * - F7
+     - On the 1.3 layout the ``core_clk`` registers spread over 81.8 ps
+       before the ECO and 78.0 ps after it (target 50 ps), with 94 clock
+       taps and the clock tree's power 1.26 mW over 1.2's. A group already
+       fed by a tap got a second tap in series each ECO round; a tap was
+       priced at 15 ps against the 21 to 30 ps and 0.15 ps/um of wire that
+       extraction reads; a group's own net could be chosen, adding a tap and
+       gaining nothing; and the ECO's taps loaded the upper nets, making
+       more groups late.
+     - serious
+     - A standing tap is moved rather than chained, each net is priced on
+       the tap's delay and wire, a net is taken only if it comes nearer the
+       wanted arrival (late groups: the latest net no later than wanted),
+       early groups get clock pads at the route stage and in the ECO, the
+       ECO moves no tap, and a pad stage that overshoots more than it stood
+       short is taken back (24a04f3). Open: its whole run failed the slew
+       limit at one macro leaf fed by a far tap (328.3 ps against 320 ps),
+       and the change was reverted (098462e).
+     - ``runs/clock_tree_branches.rst`` (nine trials; 48.4 and 51.0 ps,
+       51 taps; whole run route-22, failed)

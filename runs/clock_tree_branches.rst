@@ -298,3 +298,132 @@ useful-skew pad of the ECO stays late on purpose, and the latest group of
 the final layout is one of these (lane 1's rotator gate, 1,260 registers,
 up to 326.0 ps). A bound on the tree builder's sink clusters made the
 tree worse at both spans and was not kept.
+
+Release 1.3: taps in series, priced too low
+-------------------------------------------
+
+The layout of b972929 (release 1.3 as first signed off, run route-21)
+spread the ``core_clk`` registers over 81.8 ps at the slow corner before
+the ECO and 78.0 ps after it (``make clock-branches``, router's
+extraction), against 35.6 and 44.0 ps on 1.2. Its sign-off power was
+117.8 mW, of which the clock tree took 5.97 mW (1.2: 4.71 mW).
+
+Cause
+~~~~~
+
+A probe of the routed database of b972929 listed every tap buffer with its
+input net, its delay and its load (read at the slow and the fast corner on
+the final SPEF). It has 94 taps (76 for register groups, 18 for macros), and
+four faults of the tapping, in ``retap_isolated`` and its callers, made
+them:
+
+- A group whose clock entry was already a tap had that tap's input as its
+  entry, and the procedure put a new tap in front of it instead of moving
+  it. Each ECO round so added one more BUFx12f and one more long wire in
+  series: pair 0's capture gate was fed through three taps, with 33, 95 and
+  125 um of wire.
+- A tap was priced at 15 ps. On the routed layout the buffer itself takes
+  21 to 30 ps at the slow corner and its wire from the tapped net's driver
+  to its load about 0.15 ps/um (median 84 um); the fast corner reads 0.66
+  of that. The taps fell short, and the next round tapped the same groups
+  again.
+- The entry's own net was a candidate. At the route stage lane 1's unmap
+  gate (1,228 registers, 18.4 ps late) took a tap on its own net, which
+  added the tap's delay and moved it nowhere: it ended 39 ps after the mean.
+- In the ECO each new tap loaded the upper net that it tapped; up to 25
+  taps went onto ``clknet_4_0__f_core_clk`` in one round of a trial, which
+  made the leaf groups below it late and drew further taps.
+
+The netlist change of 1.3 only decided which groups came late first; the
+tapping turned that into the spread and the clock power.
+
+Attempts
+~~~~~~~~
+
+Each row is the flow at 8 threads in a worktree of 14153f2 with the
+changes uncommitted, from placement on (``make eco clock-branches``),
+read as above. A row adds its change to the row above it unless it says
+otherwise. The router's setup and hold are those of the final extraction
+of ``make eco``.
+
+==========================================================  ==========  ==========  ===============
+Change                                                      Before ECO  After ECO   Setup / hold at
+                                                            ps          ps          the router, ps
+==========================================================  ==========  ==========  ===============
+b972929 as built (route-21)                                 81.8        78.0        +3.5 / +5.3
+tree-14-1: a standing tap is moved, never chained; each     69.7        149.2       -45.9 after the
+net priced at its driver's arrival plus 22 ps and 0.15                              hold trim
+ps/um to the tap's load; the entry's own net is no
+candidate
+tree-14-2: late groups in three passes on global routes,    71.0        122.6       not read
+each followed by a new global route; the ECO only moves
+taps that stand
+tree-14-3: a net is taken only if it comes nearer the       64.2        66.5        -0.2 / +5.1
+wanted arrival than the entry stands
+tree-14-4: groups more than 15 ps early get clock pads,     66.9        53.2        +5.6 / +5.1
+at the route stage and in each ECO round
+tree-14-5: late groups take the latest net no later than    47.4        64.6        +1.9 / +5.1
+wanted and at most 40 ps earlier, for the pads to take up
+tree-14-6: the ECO moves no tap                             47.4        52.3        +1.9 / +5.7
+tree-14-7: groups more than 10 ps early get pads            47.2        48.8        -5.4 / +5.1
+tree-14-8: in the ECO a pad is bounded by the launch        48.4        51.0        +3.1 / +5.1
+setup slack and input hold slack of its group; a pad
+stage that would overshoot more than it stood short is
+taken back (commit 24a04f3)
+tree-14-9: late groups from 10 ps (not kept)                96.0        89.4        +0.7 / -0.9
+==========================================================  ==========  ==========  ===============
+
+In tree-14-1 and tree-14-2 the ECO's taps ran away, as described above. In
+tree-14-3 groups such as pair 2's capture group stayed 20 ps late at the
+route stage with no nearer net above, since one level of the tree is 30 to
+60 ps; the pads of tree-14-4 are the
+fine step that a tap lacks. In tree-14-5 the ECO moved pair 4's capture tap
+up a level, and in the same round the port steering, on placement
+estimates, padded that group for two port registers 11.6 ps early, so it
+ended 27 ps late; tree-14-6 leaves every tap to
+the route stage. Tree-14-7 met the bound at both stages, but the port
+steering put a 25 ps pad on the phasors' tone group for a port register
+6.3 ps early, which left a path launched there at -5.4 ps on the router's
+extraction, and ``make check-routed`` fails on that. Tree-14-8 takes such a
+pad back; its latest registers are pair 4's capture group (296.2 ps) and
+its earliest those behind the transport gate (245.2 ps). That gate's 512
+registers spread over 31 ps among themselves, with the gate 42 um from
+their middle, and the group holds port registers, which the pads leave to
+the port steering. Tree-14-9 tapped groups from 10 ps late; before the ECO its
+latest registers (pair 4's valid group, pair 1's address group and two
+rotator slot groups, 330 to 338 ps) came some 50 ps after the ungated mean
+(288.5 ps), and it was not kept.
+
+Tree-14-8 has 51 taps (94 on b972929) and the router's vectorless clock
+power (``report_power`` at the typical corner with every input toggling in
+a fifth of the cycles) fell from 10.9 to 10.1 mW. Its flow was committed as
+24a04f3.
+
+Whole run of 24a04f3 (route-22, failed; reverted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of 24a04f3 with an empty build folder, then ``make signoff
+SIGNOFF_FLAGS=--record`` (sign-off at 12 jobs, 98 min in all). Its routed
+layout gave the same ``make clock-branches`` figures as tree-14-8 (48.4 and
+51.0 ps) and the router's setup +3.1 ps and hold +5.1 ps. The sign-off
+command read::
+
+   SIGNOFF FAIL ndpsync (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail slew/func/SS : 1 pins over; worst clkbuf_leaf_116_core_clk/A 0.3283 ns (at most 0.32)
+   pass setup/func/SS : 0.008163 ns (at least 0)
+   pass hold/func/FF : 0.003086 ns (at least 0)
+   pass port_skew/func/SS/core_clk : 0.021348 ns (at most 0.03545); 0 of 749 port registers over
+   pass drop/VDD : 1.9231 % (at most 2), 13.5 mV at clkbuf_leaf_64_core_clk (84.294, 86.13)
+   pass drop/VSS : 1.9634 % (at most 2), 13.7 mV at _100922_ (302.859, 85.86)
+   pass total : 117 mW on the run test=workload, mode func, corner TT
+
+The power figure was 117.03 mW, the clock tree's share 5.18 mW (b972929:
+117.8 and 5.97 mW), the ``clock_skew_ns`` figure 50.1 ps (75.9 ps) and
+placed cells 99,713. The failing pin is the input of a macro's leaf buffer,
+fed by a macro tap that the new pricing put on a higher net further from
+the macro, so the tap drives a longer wire; the same pin read 319.6 ps at
+the fast corner. The drop rose from 1.37% and 1.26% to 1.92% and 1.96%,
+which was not traced. The change was reverted (098462e, with the hook
+comments of 950cf53 in 5740633), so the layout files are again those of
+b972929. Still to do before it can return: bound a tap's wire by the slew
+limit (or price macros as before), and find where the drop rose.

@@ -55,3 +55,13 @@ drc-13-1,b972929 (CI clone),rtl,sign-off DRC draw seed 1 (PASS),,,,,0,,drc_draws
 drc-13-2,b972929 (CI clone),rtl,sign-off DRC draw seed 2 (PASS),,,,,0,,drc_draws.rst
 drc-13-3,b972929 (CI clone),rtl,sign-off DRC draw seed 3 (PASS),,,,,0,,drc_draws.rst
 ramp-1,bbbe110 (model/ramp_levels.py),model,ramp error over every integer level 1500 to 4000 at 20 and 320 MHz and 1 to 8 LTF (worst 21 LSB at 6 LTF),,,,,,,../model/README.rst
+tree-14-1,14153f2 + taps moved not chained and priced on their wires (uncommitted),rtl,ECO (router's extraction; core_clk spread 69.7 / 149.2 ps),,,,0,0,,clock_tree_branches.rst
+tree-14-2,uncommitted tree,rtl,ECO (spread 71.0 / 122.6 ps),,,,0,0,,clock_tree_branches.rst
+tree-14-3,uncommitted tree,rtl,ECO (spread 64.2 / 66.5 ps),-0.2,,5.1,0,0,,clock_tree_branches.rst
+tree-14-4,uncommitted tree,rtl,ECO (spread 66.9 / 53.2 ps),5.6,,5.1,0,0,,clock_tree_branches.rst
+tree-14-5,uncommitted tree,rtl,ECO (spread 47.4 / 64.6 ps),1.9,,5.1,0,0,,clock_tree_branches.rst
+tree-14-6,uncommitted tree,rtl,ECO (spread 47.4 / 52.3 ps),1.9,,5.7,0,0,,clock_tree_branches.rst
+tree-14-7,uncommitted tree,rtl,ECO (spread 47.2 / 48.8 ps),-5.4,,5.1,0,0,,clock_tree_branches.rst
+tree-14-8,uncommitted tree (flow of 24a04f3),rtl,ECO (spread 48.4 / 51.0 ps),3.1,,5.1,0,0,,clock_tree_branches.rst
+tree-14-9,uncommitted tree,rtl,ECO (spread 96.0 / 89.4 ps; not kept),0.7,,-0.9,0,0,,clock_tree_branches.rst
+route-22,24a04f3 (clean clone),rtl,whole sign-off from a clean clone (FAIL electrical: one clock slew pin; reverted),8.2,0.0,3.1,0,0,14161,clock_tree_branches.rst
