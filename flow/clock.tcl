@@ -169,44 +169,147 @@ proc retap {entry clock shift corner {no_later 0}} {
     return [list [$net getName] $arrival $wanted]
 }
 
-# Moves a macro's clock entry up its branch as retap does, but through a buffer of its own that stands beside
-# the driver of the net it taps, so that the tapped net takes one pin and no long wire: tapped directly, the
-# wire to the macro loaded the upper nets and delayed the register branches below them. A buffer of an
-# earlier pass is moved up in its place.
-proc retap_isolated {entry clock shift corner {prefix macro_tap}} {
-    global macro_clock_buffer macro_tap_delay
+# Feeds a clock entry from a higher net of its branch through a tap buffer of its own that stands beside the
+# driver of the net it taps, so that the tapped net takes one pin and no long wire: tapped directly, the wire
+# loaded the upper nets and delayed the branches below them. A wire longer than tap_wire_reach is cut into
+# equal lengths by relay buffers (named after the tap), since a wire's delay grows with the square of its
+# length and its slow edge raises the short-circuit current of the cell at its end. Where the entry already
+# has a tap (the entry's cell is one, or its net's driver is one), that tap is moved to the new net and beside
+# its driver, and its relays are laid again, so that taps never stand in series. Each net above the tap's
+# input is priced at its driver's arrival plus tap_cost to the pin that the tap feeds, and the one that comes
+# closest to shift earlier wins, if it comes closer to that than the entry stands now by half a clock pad
+# step at least. With pads_follow 1, the latest net that is not later than that by more than half a pad
+# step, nor earlier by more than tap_overshoot, wins first, since clock pads then take up what is left.
+# Returns the net, its priced arrival and the wanted arrival; the net is empty where nothing changed.
+proc retap_isolated {entry clock shift corner {prefix macro_tap} {pads_follow 0}} {
+    global macro_clock_buffer clock_pad_step tap_overshoot
+    set tap ""
     set driver [[$entry getNet] getFirstOutput]
-    if {[string match ${prefix}_* [[$driver getInst] getName]]} {
-        return [retap [[$driver getInst] findITerm A] $clock $shift $corner]
+    if {[is_tap [$entry getInst]]} {
+        set tap [tap_head [$entry getInst]]
+    } elseif {$driver ne "NULL" && [is_tap [$driver getInst]]} {
+        set tap [tap_head [$driver getInst]]
     }
-    set wanted [expr {[clock_arrival [iterm_pin $driver] $corner] - $shift}]
+    set load $entry
+    set relays {}
+    if {$tap ne ""} {
+        lassign [tap_load $tap] load relays
+        set entry [$tap findITerm A]
+    }
+    set now [clock_arrival [iterm_pin $load] $corner]
+    set wanted [expr {$now - $shift}]
+    lassign [iterm_location $load] load_x load_y
     set best ""
+    set below ""
     foreach net [ungated_ancestors $entry $clock] {
-        set arrival [expr {[clock_arrival [iterm_pin [$net getFirstOutput]] $corner] + $macro_tap_delay}]
+        if {[$net getName] eq [[$entry getNet] getName]} continue
+        set source [$net getFirstOutput]
+        lassign [iterm_location $source] x y
+        set arrival [expr {[clock_arrival [iterm_pin $source] $corner] + [tap_cost $x $y $load_x $load_y $corner]}]
+        if {$arrival <= $wanted + $clock_pad_step / 2.0 && $arrival >= $wanted - $tap_overshoot \
+                && ($below eq "" || $arrival > [lindex $below 1])} {
+            set below [list $net $arrival]
+        }
+        if {abs($arrival - $wanted) > $shift - $clock_pad_step / 2.0} continue
         if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} { set best [list $net $arrival] }
     }
-    if {$best eq ""} { return [list [[$entry getNet] getName] [clock_arrival [iterm_pin $driver] $corner] $wanted] }
+    if {$pads_follow && $below ne ""} { set best $below }
+    if {$best eq ""} { return [list "" $now $wanted] }
     lassign $best net arrival
-    # numbered past the taps of earlier stages
-    while {[[block] findInst [set name ${prefix}_[incr ::clock_taps($prefix)]]] ne "NULL"} {}
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
-    # a net of the instance's own name would clash with it in the Verilog netlist
-    set own [odb::dbNet_create [block] ${name}_clock]
-    $own setSigType CLOCK
-    $entry disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $own
-    $entry connect $own
-    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-    $buffer setPlacementStatus PLACED
+    if {$tap eq ""} {
+        # numbered past the taps of earlier stages
+        while {[[block] findInst [set name ${prefix}_[incr ::clock_taps($prefix)]]] ne "NULL"} {}
+        set tap [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
+        # a net of the instance's own name would clash with it in the Verilog netlist
+        set own [odb::dbNet_create [block] ${name}_clock]
+        $own setSigType CLOCK
+        $entry disconnect
+        [$tap findITerm Y] connect $own
+        $entry connect $own
+    } else {
+        [$tap findITerm A] disconnect
+    }
+    [$tap findITerm A] connect $net
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    lay_relays $tap $load $relays $x $y
     return [list [$net getName] $arrival $wanted]
+}
+
+proc is_tap {inst} { regexp {^(macro_tap|branch_tap)_[0-9]+(_relay_[0-9]+)?$} [$inst getName] }
+
+# the tap whose chain a tap or relay belongs to
+proc tap_head {inst} {
+    regexp {^((macro_tap|branch_tap)_[0-9]+)} [$inst getName] -> name
+    [block] findInst $name
+}
+
+# the pin that a tap feeds at the end of its relays, and the relays in order
+proc tap_load {tap} {
+    set relays {}
+    set inst $tap
+    while 1 {
+        set load ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set load $iterm }
+        }
+        if {$load eq "" || ![string match [$tap getName]_relay_* [[$load getInst] getName]]} {
+            return [list $load $relays]
+        }
+        set inst [$load getInst]
+        lappend relays $inst
+    }
+}
+
+# number of equal lengths that a tap's wire of that many microns is cut into
+proc tap_segments {length} {
+    global tap_wire_reach
+    expr {max(1, int(ceil($length / double($tap_wire_reach))))}
+}
+
+# Takes a tap's old relays out and lays new ones evenly on the straight line from the tap at (x, y) to the
+# pin that it feeds, as many as its wire needs.
+proc lay_relays {tap load relays x y} {
+    global macro_clock_buffer
+    $load disconnect
+    set nets [lmap relay $relays { [$relay findITerm Y] getNet }]
+    foreach relay $relays { odb::dbInst_destroy $relay }
+    foreach net $nets {
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    lassign [iterm_location $load] load_x load_y
+    set count [tap_segments [to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]]
+    set previous [[$tap findITerm Y] getNet]
+    for {set index 1} {$index < $count} {incr index} {
+        set name [$tap getName]_relay_$index
+        set relay [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
+        set own [odb::dbNet_create [block] ${name}_clock]
+        $own setSigType CLOCK
+        [$relay findITerm A] connect $previous
+        [$relay findITerm Y] connect $own
+        $relay setLocation [expr {$x + ($load_x - $x) * $index / $count}] [expr {$y + ($load_y - $y) * $index / $count}]
+        $relay setPlacementStatus PLACED
+        set previous $own
+    }
+    $load connect $previous
+}
+
+# delay from a tapped net to the pin that its tap feeds, at the slow corner or scaled to the fast one: the
+# delay of the tap buffer and each relay, and the wire from the tapped net's driver at (x, y) to the pin at
+# (load_x, load_y)
+proc tap_cost {x y load_x load_y corner} {
+    global tap_delay tap_wire_delay tap_fast_scale
+    set length [to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]
+    set delay [expr {$tap_delay * [tap_segments $length] + $tap_wire_delay * $length}]
+    expr {$corner eq "fast" ? $delay * $tap_fast_scale : $delay}
 }
 array set ::clock_taps {macro_tap 0 branch_tap 0}
 
 # Tap buffers stand beside the driver of the net that they tap, so those of one driver gather on one or two
-# rails. Each toggles every edge into a long wire: eight of them in the top rows of a channel between two
-# macros, whose short rails reach the straps through two via stacks alone, dropped VDD by 2.06% there at
-# sign-off, where the rest of the block stayed under 1.5%. A tap in a row shorter than tap_row_length, or
+# rails, and each toggles every edge into a long wire. Rows in the channels between macros reach the straps
+# through two via stacks alone, so taps crowded there drop the supply more than anywhere else. A tap in a
+# row shorter than tap_row_length, or
 # that shares its rails with tap_rail_share others or more within tap_rail_reach (the pitch of the rail
 # stacks), is moved, in name order, to the nearest long row up to tap_row_steps row pairs above or below
 # whose rails carry the fewest; legalisation can move it again, so this is repeated up to tap_passes times.
@@ -216,7 +319,7 @@ proc spread_taps {} {
     set rows [[block] getRows]
     set height [[[lindex $rows 0] getSite] getHeight]
     set taps [lsort -dictionary [lmap inst [[block] getInsts] {
-        if {![regexp {^(macro_tap|branch_tap)_[0-9]+$} [$inst getName]]} continue
+        if {![is_tap $inst]} continue
         $inst getName
     }]]
     set total 0
@@ -283,10 +386,9 @@ proc long_row {rows x y} {
 }
 
 # Register groups that leave the ungated tree late are fed from higher up their branch through a buffer of
-# their own, toward the clock's mean; returns the nets that lost a pin. The tree builder hung two
-# pair-channel gates 85 um apart on one small leaf buffer, and their registers came 34 ps after the mean on
-# the routed layout, though not on placement estimates. A group behind a clock pad is late on purpose and
-# stays.
+# their own, toward the clock's mean, rather early than late, since pad_early_groups follows; returns the
+# nets that lost a pin. The tree builder can hang clock gates far apart on one small leaf buffer, whose long
+# wire only global routes and extraction show. A group behind a clock pad is late on purpose and stays.
 proc steer_late_groups {clock corner threshold} {
     set middle [mean_latency [register_clock_pins $clock] $corner]
     set entries {}
@@ -301,16 +403,93 @@ proc steer_late_groups {clock corner threshold} {
         lassign [split $name /] inst pin
         if {[string match clock_pad* $inst]} continue
         set entry [[[block] findInst $inst] findITerm $pin]
-        lappend nets [[$entry getNet] getName]
-        lassign [retap_isolated $entry $clock $off $corner branch_tap] tap arrival wanted
+        set net [[$entry getNet] getName]
+        lassign [retap_isolated $entry $clock $off $corner branch_tap 1] tap arrival wanted
+        if {$tap eq ""} {
+            puts [format "late group %s: %d registers late by %.1f ps, left: no net above is earlier" $name \
+                [llength $times] $off]
+            continue
+        }
+        lappend nets $net
         puts [format "late group %s: %d registers late by %.1f ps, tap %s at %.1f ps (wanted %.1f ps)" \
             $name [llength $times] $off $tap $arrival $wanted]
     }
     return $nets
 }
 
-# Clock gates to the middle of their registers. Placement puts a gate by its enable logic, and a pair's
-# capture gate stood up to 82 um from its 64 registers, so its branch came 95 ps after its input.
+# worst setup slack at the outputs and worst hold slack at the data inputs (scan and clock pins aside) of
+# some registers, by name
+proc register_slacks {names} {
+    set launch 1e9
+    set hold 1e9
+    foreach name $names {
+        set inst [[block] findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+            set pin [iterm_pin $iterm]
+            if {[$iterm isOutputSignal]} {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $launch} { set launch $slack }
+            } elseif {[[$iterm getMTerm] getName] ni {CLK SI SE}} {
+                set slack [get_property $pin slack_min]
+                if {$slack ne "" && $slack < $hold} { set hold $slack }
+            }
+        }
+    }
+    list $launch $hold
+}
+
+# Register groups that leave the ungated tree early get a chain of clock pad buffers in front of their entry,
+# toward the clock's mean. A tap can only move a group by a whole level of the tree, so late groups can end
+# early or stay a little late; pads are the fine step. Groups that hold port registers are left to the port
+# steering, which keeps them nearer the mean. With a setup margin, on extracted wires where no later repair
+# sees the real slack, a pad is no longer than the setup slack of the paths that the group launches less
+# that margin, nor than the hold slack at its data inputs less the hold margin, all read before the first
+# pad. Returns the number of pad buffers.
+proc pad_early_groups {clock corner threshold {setup_margin ""}} {
+    global hold_margin clock_pad_step
+    set middle [mean_latency [register_clock_pins $clock] $corner]
+    set ports {}
+    foreach pin [port_register_pins $clock] {
+        set entry [clock_entry [[block] findITerm [get_full_name $pin]] $clock]
+        if {$entry ne ""} { dict set ports [get_full_name_of $entry] 1 }
+    }
+    set entries {}
+    set members {}
+    foreach pin [register_clock_pins $clock] {
+        set entry [clock_entry [[block] findITerm [get_full_name $pin]] $clock]
+        if {$entry eq ""} continue
+        dict lappend entries [get_full_name_of $entry] [clock_arrival $pin $corner]
+        dict lappend members [get_full_name_of $entry] [get_full_name [get_cells -of_objects $pin]]
+    }
+    set offsets {}
+    dict for {name times} $entries {
+        set off [expr {[mean $times] - $middle}]
+        if {$off > -$threshold || [dict exists $ports $name]} continue
+        set delay [expr {-$off}]
+        if {$setup_margin ne ""} {
+            lassign [register_slacks [dict get $members $name]] launch hold
+            set delay [expr {min($delay, $launch - $setup_margin, $hold - $hold_margin)}]
+        }
+        dict set offsets $name [list $off [llength $times] $delay]
+    }
+    set stages 0
+    dict for {name offset} $offsets {
+        lassign $offset off count delay
+        set added 0
+        if {$delay >= $clock_pad_step / 2.0} {
+            lassign [split $name /] inst pin
+            set added [pad_clock [list [pad_site [[block] findInst $inst] $pin]] $delay $corner]
+        }
+        puts [format "early group %s: %d registers early by %.1f ps, pad %.1f ps, %d buffers" $name $count \
+            [expr {-$off}] $delay $added]
+        incr stages $added
+    }
+    return $stages
+}
+
+# Clock gates to the middle of their registers. Placement puts a gate by its enable logic, which can lie far
+# from its registers, and the tree below the gate then spans the distance after the gate's input.
 proc center_clock_gates {reach} {
     set moved 0
     foreach inst [[block] getInsts] {
@@ -337,20 +516,42 @@ proc center_clock_gates {reach} {
     return $moved
 }
 
-# delays the edge at some clock pins by a chain of buffers in front of them, each stage timed on estimated
-# wires against the edge before the first; the macros' 25 fF clock pins take a larger buffer
-proc pad_clock {iterms delay corner {master ""}} {
+# The pin in front of which a group's clock pads go, for a group whose clock enters at pin of inst: past the
+# relays of a tap where inst is one, so that the pads leave the tapped upper net and its route as they are.
+proc pad_site {inst pin} {
+    if {[is_tap $inst]} { return [lindex [tap_load [tap_head $inst]] 0] }
+    $inst findITerm $pin
+}
+
+# Delays the edge at some clock pins by a chain of buffers in front of them, each stage timed on estimated
+# wires against the edge before the first; the macros' 25 fF clock pins take a larger buffer. A stage delays
+# the edge by more than clock_pad_step, so one that would leave the edge further past the wanted delay than
+# it stood short of it before is taken out again; with a limit, one that would take the edge past the limit.
+proc pad_clock {iterms delay corner {master ""} {limit ""}} {
     global clock_pad_buffer clock_pad_step
     if {$master eq ""} { set master $clock_pad_buffer }
     set pins [lmap iterm $iterms {iterm_pin $iterm}]
     estimate_parasitics -placement
     set start [clock_arrival [lindex $pins 0] $corner]
     set stages 0
-    while {$stages < 12 && [clock_arrival [lindex $pins 0] $corner] - $start < $delay - $clock_pad_step / 2} {
+    set added 0.0
+    while {$stages < 12 && $added < $delay - $clock_pad_step / 2} {
         lassign [iterm_location [lindex $iterms 0]] x y
         insert_buffer -buffer_cell $master -load_pins $pins -buffer_name clock_pad -net_name clock_pad \
             -location [list [to_microns $x] [to_microns $y]]
         estimate_parasitics -placement
+        set now [expr {[clock_arrival [lindex $pins 0] $corner] - $start}]
+        if {($limit eq "" && $now - $delay > $delay - $added) || ($limit ne "" && $now > $limit)} {
+            set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            foreach iterm $iterms { $iterm disconnect; $iterm connect $input }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
+            break
+        }
+        set added $now
         incr stages
     }
     return $stages
@@ -379,7 +580,7 @@ proc steer_port_registers {clock corner target passes moves} {
                 puts [format "port registers %s, pass %d: %d late by %.1f ps, tap %s at %.1f ps (wanted %.1f ps)" \
                     $name $pass [llength $times] $off $tap $arrival $wanted]
             } else {
-                set stages [pad_clock [list $entry] [expr {-$off}] $corner]
+                set stages [pad_clock [list [pad_site [$entry getInst] [[$entry getMTerm] getName]]] [expr {-$off}] $corner]
                 puts [format "port registers %s, pass %d: %d early by %.1f ps, %d buffers" \
                     $name $pass [llength $times] [expr {-$off}] $stages]
             }
@@ -421,6 +622,10 @@ proc steer_macros {offset corner tolerance passes moves} {
                     set buffer [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
                 }
                 lassign [retap_isolated [$buffer findITerm A] core_clk $late $corner] tap arrival wanted
+                if {$tap eq ""} {
+                    puts [format "macro clock %s, pass %d: late by %.1f ps, no net above is earlier" [$macro getName] $pass $late]
+                    continue
+                }
                 puts [format "macro clock %s, pass %d: late by %.1f ps, tap %s at %.1f ps (wanted %.1f ps)" \
                     [$macro getName] $pass $late $tap $arrival $wanted]
             } else {

@@ -17,10 +17,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # gated branches evened out against the rest
-# The tree builder takes a clock gate's pin as a leaf, so the gate and the tree below it came on top of a
-# full branch: the small pair-channel groups arrived up to 124 ps after the earliest registers on the
-# routed layout of release 1.1's first candidate. The router's own tree repair, run here before the
-# branches are used for anything else, balances them with that delay counted.
+# The tree builder takes a clock gate's pin as a leaf, so the gate and the tree below it come on top of a
+# full branch. The router's own tree repair, run here before the branches are used for anything else,
+# balances them with that delay counted.
 run_hook tree_repair
 estimate_parasitics -placement
 
@@ -40,7 +39,7 @@ foreach clock {core_clk reg_clk} { steer_port_registers $clock fast $port_skew_m
 # The tree builder balances the macros with the flops. Each macro's leaf buffer is then fed from a higher
 # net of its own branch, through a buffer beside that net's driver, so that the edge comes macro_clock_offset
 # ahead of the channel flops at the fast corner, where the macros' hold binds. Fed directly, the wires to
-# the macros loaded the upper nets and made the pair-channel registers below them 29 ps later. A leaf that
+# the macros would load the upper nets and delay the pair-channel registers below them. A leaf that
 # also drives flops gives its macros a buffer of their own first. The ECO stage pads macros that end early on
 # extracted wires.
 set leaves {}

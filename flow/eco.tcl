@@ -3,7 +3,7 @@ source flow/clock.tcl
 set clock_tree_built 1
 load_stage 6_3_route {slow fast}
 # Threshold swaps are allowed here alone: the ECO repairs a few failing paths on extracted wires, where a swap
-# beats a buffer, and the cells that it swaps stay few (release 1.2: the SLVT share moved from 18.1% to 19.0%).
+# beats a buffer and the cells that it swaps stay few.
 set_opt_config -keep_sizing_vt 0
 run_hook repair_effort
 
@@ -32,11 +32,15 @@ proc routed_figures {tag} {
 
 # Useful skew on extracted wires: where setup fails, the clock entry of the capture registers (their clock
 # gate or leaf buffer) gets a delay to a margin above zero, no more than the setup slack of the paths that
-# those registers launch and the hold slack at their data inputs allow. Hold on the scan inputs is left to
-# the hold repair that follows, whose buffers there cost no functional path. Port-register groups are left to the
-# port steering, since the port budgets count from the mean latency.
-proc plan_capture_skew {margin} {
-    global hold_margin
+# those registers launch and the hold slack at their data inputs allow, and no later than capture_spread_limit
+# after the earliest core_clk register. Hold on the scan inputs is left to the hold repair that follows, whose
+# buffers there cost no functional path. Port-register groups are left to the port steering, since the port
+# budgets count from the mean latency. With alone 1, for the few ends that are still short after the late
+# repairs, groups are not delayed; the failing registers that are no port registers get the delay instead,
+# one clock net at a time, under the same bounds counted on those registers alone, with the register spread
+# target itself as the bound, since only the pads' own nets are routed after them.
+proc plan_capture_skew {margin {alone 0}} {
+    global hold_margin capture_spread_limit register_spread_target clock_pad_step
     set text ""
     with_output_to_variable text {report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 \
         -slack_max 0 -format end -digits 2}
@@ -51,6 +55,11 @@ proc plan_capture_skew {margin} {
     foreach clock {core_clk reg_clk} {
         foreach pin [port_register_pins $clock] { dict set ports [get_full_name [get_cells -of_objects $pin]] 1 }
     }
+    set core {}
+    foreach pin [register_clock_pins core_clk] {
+        dict set core [get_full_name [get_cells -of_objects $pin]] [clock_arrival $pin slow]
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $core]]
     set members {}
     set needed {}
     foreach clock {core_clk reg_clk} {
@@ -67,41 +76,60 @@ proc plan_capture_skew {margin} {
         }
     }
     set plan {}
+    set singles {}
     dict for {key want} $needed {
         set names [dict get $members $key]
-        set launch 1e9
-        set hold 1e9
         set port 0
+        foreach name $names { if {[dict exists $ports $name]} { set port 1 } }
+        lassign [register_slacks $names] launch hold
+        set delay [expr {min($want, $launch - $margin, $hold - $hold_margin)}]
         foreach name $names {
-            if {[dict exists $ports $name]} { set port 1 }
-            set inst [[block] findInst $name]
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-                set pin [iterm_pin $iterm]
-                if {[$iterm isOutputSignal]} {
-                    set slack [get_property $pin slack_max]
-                    if {$slack ne "" && $slack < $launch} { set launch $slack }
-                } elseif {[[$iterm getMTerm] getName] ni {CLK SI SE}} {
-                    set slack [get_property $pin slack_min]
-                    if {$slack ne "" && $slack < $hold} { set hold $slack }
-                }
+            if {[dict exists $core $name]} {
+                set delay [expr {min($delay, $earliest + $capture_spread_limit - [dict get $core $name])}]
             }
         }
-        set delay [expr {min($want, $launch - $margin, $hold - $hold_margin)}]
-        puts [format "capture skew %s: %d registers, %.1f ps wanted, launch slack %.1f ps, hold slack %.1f ps%s" \
-            $key [llength $names] $want $launch $hold [expr {$port ? ", port registers, left" : ""}]]
-        if {$port || $delay < $::clock_pad_step / 2.0} continue
-        lappend plan $key $delay
+        if {!$alone} {
+            puts [format "capture skew %s: %d registers, %.1f ps wanted, launch slack %.1f ps, hold slack %.1f ps%s" \
+                $key [llength $names] $want $launch $hold [expr {$port ? ", port registers, left" : ""}]]
+            if {!$port && $delay >= $clock_pad_step / 2.0} { lappend plan [list [list $key]] $delay }
+            continue
+        }
+        foreach name $names {
+            if {![dict exists $failing $name] || [dict exists $ports $name]} continue
+            lassign [register_slacks [list $name]] launch hold
+            set limit [expr {min($launch - $margin, $hold - $hold_margin)}]
+            if {[dict exists $core $name]} {
+                set limit [expr {min($limit, $earliest + $register_spread_target - [dict get $core $name])}]
+            }
+            set want [expr {$margin - [dict get $failing $name]}]
+            if {$limit < $want} continue
+            set net [[[[block] findInst $name] findITerm CLK] getNet]
+            dict lappend singles [$net getName] [list $name/CLK $want $limit]
+        }
+    }
+    dict for {net registers} $singles {
+        set pins [lmap register $registers { lindex $register 0 }]
+        set want [tcl::mathfunc::max {*}[lmap register $registers { lindex $register 1 }]]
+        set limit [tcl::mathfunc::min {*}[lmap register $registers { lindex $register 2 }]]
+        if {$limit < $want} continue
+        puts [format "capture skew %s: %d registers alone, %.1f ps wanted, at most %.1f ps" $net [llength $pins] $want $limit]
+        lappend plan [list $pins $limit] $want
     }
     return $plan
 }
 
+# The plan's entries are lists of pins that take one delay together, with the most that they may take where
+# that differs from the delay.
 proc apply_capture_skew {plan} {
     set stages 0
-    foreach {key delay} $plan {
-        lassign [split $key /] inst pin
-        set added [pad_clock [list [[[block] findInst $inst] findITerm $pin]] $delay slow]
-        puts [format "capture skew %s: %.1f ps, %d buffers" $key $delay $added]
+    foreach {entry delay} $plan {
+        lassign $entry pins limit
+        set iterms [lmap key $pins {
+            regexp {^(.*)/([^/]+)$} $key -> inst pin
+            pad_site [[block] findInst $inst] $pin
+        }]
+        set added [pad_clock $iterms $delay slow "" $limit]
+        puts [format "capture skew %s: %.1f ps, %d buffers" [lindex $pins 0] $delay $added]
         incr stages $added
     }
     return $stages
@@ -209,12 +237,11 @@ proc reroute {nets tag} {
 # whose pins changed. Markers between supply wires alone are left to the sign-off decks.
 proc eco_round {round} {
     global hold_margin macro_clock_offset clock_pad_step port_skew_target eco_setup_margin late_repair_options \
-        late_group_threshold
+        early_group_threshold
     lassign [routed_figures 6_4_eco_$round] setup hold markers
     set before [cell_places]
     set skew [plan_capture_skew $eco_setup_margin]
-    set left [steer_late_groups core_clk slow $late_group_threshold]
-    set pads [llength $left]
+    set pads [pad_early_groups core_clk slow $early_group_threshold $eco_setup_margin]
     incr pads [steer_macros $macro_clock_offset fast $clock_pad_step 1 early]
     foreach clock {core_clk reg_clk} { incr pads [steer_port_registers $clock slow $port_skew_target 1 early] }
     incr pads [apply_capture_skew $skew]
@@ -227,7 +254,7 @@ proc eco_round {round} {
     if {$pads || $short} { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$late_repair_options }
     if {$pads || $hold < 0} { repair_hold }
     detailed_placement
-    set touched [lsort -unique [concat [changed_nets $before] $left]]
+    set touched [changed_nets $before]
     puts "eco round $round: $pads clock pads and taps, [llength $touched] nets rerouted"
     reroute $touched $round
     return 1
@@ -328,11 +355,24 @@ while {$setup < 0 && $pass < $late_setup_passes} {
     lassign [routed_figures 6_4_eco_late_$pass] setup hold markers
 }
 
+# Ends still short after the late setup passes: their capture registers alone take a clock pad where their own
+# slacks allow.
+if {$setup < 0} {
+    set before [cell_places]
+    remove_fillers
+    global_route -start_incremental
+    set pads [apply_capture_skew [plan_capture_skew $eco_setup_margin 1]]
+    detailed_placement
+    set nets [changed_nets $before]
+    puts "eco: capture pads alone, $pads buffers, [llength $nets] nets rerouted"
+    reroute $nets alone
+    lassign [routed_figures 6_4_eco_alone] setup hold markers
+}
+
 # Ends still short on extracted wires, which the estimates of the setup repair read within its margin: the
 # slowest cell of each such end's worst path whose master has an SLVT twin that synthesis may use takes it.
-# A twin has the same outline and pins, so no wire changes. (After 813de6b one end stood at -0.1 ps
-# extracted and +12.0 ps estimated, and a repair with the margin grown to cover it found 360 ends and was
-# taken back.)
+# A twin has the same outline and pins, so no wire changes; growing the repair's margin to cover such ends
+# instead would repair many ends that extraction reads as met.
 proc faster_twin {inst} {
     global dont_use_cells
     set name [[$inst getMaster] getName]

@@ -12,14 +12,23 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global routes
-# The scan_en tree's long upper wires broke the 320 ps slew limit after extraction, so limits are
+# The scan_en tree's long upper wires can break the slew limit after extraction, so limits are
 # repaired first, with a margin.
 global_route -start_incremental
-steer_late_groups core_clk slow $late_group_threshold
+# Late groups fed from higher up, in passes, each timed on the global routes of the last: a tap's delay
+# depends on its wire, which only a route shows.
+for {set pass 1} {$pass <= $late_group_passes} {incr pass} {
+    if {![llength [steer_late_groups core_clk slow $late_group_threshold]]} break
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
+pad_early_groups core_clk slow $early_group_threshold
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 # Hold goes first, because the setup repair takes itself back where it costs hold slack at ends that
-# already miss (once at -62.7 ps).
+# already miss.
 repair_hold
 repair_timing -setup -repair_tns 100 {*}$late_repair_options
 repair_hold

@@ -74,8 +74,15 @@ set place_density 0.62
 # clock tree
 set macro_clock_offset 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# delay of the buffer that a macro's clock takes from the net that it taps, as first guessed
-set macro_tap_delay 15
+# Delay from a tapped net to the pin that its tap buffer feeds, at the slow corner: the buffer's own delay
+# and its wire per micron from the tapped net's driver to that pin, as extraction reads them on the routed
+# layout; the fast corner's is that times tap_fast_scale.
+set tap_delay 22
+set tap_wire_delay 0.15
+set tap_fast_scale 0.65
+# A tap's wire from the tapped net's driver to the pin that it feeds is cut by relay buffers into lengths of
+# at most tap_wire_reach, within which tap_wire_delay prices it.
+set tap_wire_reach 130
 # clock gates farther than this from the middle of their registers are moved there
 set clock_gate_reach 15
 # The ECO moves a tap buffer out of rows shorter than tap_row_length (the channels between macros, whose
@@ -89,8 +96,8 @@ set tap_row_steps 6
 set tap_passes 3
 set reg_clock_buffer BUFx4f_ASAP7_75t_L
 set reg_clock_step 15
-# The ECO pads port-register groups to within 6 ps of the mean, well inside the 35 ps bound, because
-# an early capture register costs its input path setup (-7.1 ps at sign-off with 10 ps).
+# The ECO pads port-register groups to within port_skew_target of the mean, well inside the port skew
+# bound, because an early capture register costs its input path setup.
 set port_skew_target 6
 set port_skew_move 12
 set clock_pad_buffer BUFx4f_ASAP7_75t_L
@@ -103,6 +110,10 @@ set hold_trim_guard 3
 # setup slack beyond the ECO margin that a pin needs to take a restored delay cell (an HB2 takes 30 to 45 ps at SS)
 set hold_site_setup 50
 set hold_restore_passes 3
+# Useful skew keeps every core_clk register within capture_spread_limit of the earliest at the slow corner:
+# the register spread target of 50 ps, less what the ECO's later rounds and reroutes of clock nets move.
+set capture_spread_limit 45
+set register_spread_target 50
 set late_setup_passes 2
 
 # routing
@@ -110,9 +121,17 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # eco
 set eco_rounds 3
-# core_clk register groups later than this behind the mean, on global routes and on extracted wires, are
-# fed from higher up their branch
+# core_clk register groups later than this behind the mean are fed from higher up their branch through a tap
+# of their own, in up to late_group_passes passes on global routes. The ECO moves no tap: every tap loads the
+# upper nets and delays the branches below them, and its long wire is timed there on placement estimates
+# until the round's route.
 set late_group_threshold 15
-# Sign-off's extraction read setup 1.7 ps below the router's on the same layout, so the ECO repairs setup
-# to a margin above zero.
+set late_group_passes 3
+# how much earlier than wanted a late group's tap may bring it, for clock pads to take up
+set tap_overshoot 40
+# core_clk register groups earlier than this before the mean get clock pads toward it, on global routes after
+# the late groups' taps and on extracted wires in each ECO round
+set early_group_threshold 10
+# Sign-off's extraction can read setup a little below the router's on the same layout, so the ECO repairs
+# setup to a margin above zero.
 set eco_setup_margin 5
