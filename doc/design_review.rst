@@ -10,7 +10,7 @@ the layout and its records rather than the plan, and the area recovery of
 release 1.1 added R22 to R27. The plan of release 1.2 (spare cells and an
 ID register) was reviewed before it was built, which gave E1 to E5, and
 its layout added E6 to E11. Three faults of release 1.2 seen at the ports
-gave F1 to F4 for release 1.3, and its layout F5 and F6. Each row gives the failing case, its
+gave F1 to F4 for release 1.3, and its layout F5 to F7. Each row gives the failing case, its
 severity, the change made to the plan, and the run or script that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -508,8 +508,14 @@ Bench runs are named by their ``+test`` argument.
        wanted arrival (late groups: the latest net no later than wanted),
        early groups get clock pads at the route stage and in the ECO, the
        ECO moves no tap, and a pad stage that overshoots more than it stood
-       short is taken back (24a04f3). Open: its whole run failed the slew
-       limit at one macro leaf fed by a far tap (328.3 ps against 320 ps),
-       and the change was reverted (098462e).
-     - ``runs/clock_tree_branches.rst`` (nine trials; 48.4 and 51.0 ps,
-       51 taps; whole run route-22, failed)
+       short is taken back. A first version of this (24a04f3) priced wires
+       of up to 330 um linearly; its whole run failed the slew limit at one
+       macro leaf (328.3 ps against 320 ps) and the slow edges raised the
+       drop to 1.96%, so it was reverted. Now a tap's wire longer than
+       130 um is cut by relay buffers, pads of a tapped group go after its
+       tap, useful skew keeps every register within 45 ps of the earliest,
+       and ends still short at the end of the ECO get pads on their own
+       capture registers within the 50 ps target (8612d78).
+     - ``runs/clock_tree_branches.rst`` (ten trials; 44.2 and 48.9 ps,
+       35 taps and 17 relays); the whole run route-23 in
+       ``runs/signoff_final.rst``

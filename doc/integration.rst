@@ -5,9 +5,8 @@ ndpsync is handed over as one flat hard macro of 387.45 x 277.83 um with
 18 SRAM macros inside, routed on M1 to M7 with its supply pins on M9. It has
 no hardened partition inside, so its sign-off timing is already flat and
 the top times it from the views listed at the end. The figures below are
-from the layout that commit b972929 builds, the layout of release 1.3 and
-of its whole sign-off run (route-21) named in the README. Release 1.2's
-figures (commit 41a029c) are given beside them where they moved.
+from the layout that commit 8612d78 builds, the layout of release 1.3 and
+of its whole sign-off run (route-23) named in the README.
 
 Clocks
 ------
@@ -23,24 +22,22 @@ count from.
 Corner      ``core_clk``    ``reg_clk``     Port-register skew  Port-register skew
             mean arrival    mean arrival    ``core_clk``        ``reg_clk``
 ==========  ==============  ==============  ==================  ==================
-slow        291.7 ps        301.7 ps        28.1 ps             3.1 ps
-typical     229.0 ps        222.7 ps        23.7 ps             3.0 ps
-fast        196.0 ps        177.0 ps        22.5 ps             3.2 ps
+slow        273.8 ps        301.2 ps        18.5 ps             2.9 ps
+typical     214.6 ps        222.4 ps        15.9 ps             2.8 ps
+fast        183.3 ps        176.8 ps        14.4 ps             3.1 ps
 ==========  ==============  ==============  ==================  ==================
 
 The figures are the sign-off command's, read on its own extraction in the
-whole run of b972929. The top's tree must reach the block's two clock pins
+whole run of 8612d78. The top's tree must reach the block's two clock pins
 at the same time. The top's registers that talk to the block should be
-clocked about 229 ps after those pins at the typical corner, the block's
+clocked about 215 ps after those pins at the typical corner, the block's
 ``core_clk`` insertion delay, so that they meet the block's port registers
-on one edge. The ``reg_clk`` registers' mean comes 6.3 ps earlier (222.7
-ps), and the register interface's budgets count from that mean. Release
-1.3 moved the ``core_clk`` insertion delay by 2.4 ps at the typical corner
-against 1.2 (298.9, 226.6 and 187.3 ps at the slow, typical and fast
-corners), and the ``reg_clk`` mean by 25.8 ps (339.0, 248.5 and 195.9 ps),
-inside the port budgets' margins, but a top balanced to 1.2's views should
-take the 1.3 views. Release 1.1 read 294.7, 222.9 and 183.3 ps for
-``core_clk``, and release 1.0 334.5, 253.0 and 207.6 ps.
+on one edge. The ``reg_clk`` registers' mean comes 7.8 ps later (222.4
+ps), and the register interface's budgets count from that mean. Against
+the views of b972929, the first signed-off 1.3 layout, the ``core_clk``
+insertion delay is 14.4 ps earlier at the typical corner (it read 291.7,
+229.0 and 196.0 ps), and the ``reg_clk`` mean moved by less than 1 ps, so a
+top balanced to those views should take the new ones.
 The port-register skew is the largest distance of a port-path register from its
 clock's mean, against a bound of 5% of each clock's period (35.45 ps and
 70.9 ps).
@@ -91,10 +88,10 @@ Supply and static drop
 
 The supply pins are the M9 straps, which run the full height of the die.
 The top's grid must join every strap on M9. With ideal supplies at every
-M9 strap, the sign-off command reads a static drop of 1.37% of VDD and
-1.26% of VSS inside the block at the workload's power (1.2: 1.15% and
-1.55%). The top's grid may therefore take up to 0.63% on VDD and 0.74% on
-VSS before the block's pins, to stay within 2% per rail.
+M9 strap, the sign-off command reads a static drop of 1.73% of VDD and
+1.38% of VSS inside the block at the workload's power. The top's grid may
+therefore take up to 0.27% on VDD and 0.62% on VSS before the block's pins,
+to stay within 2% per rail.
 
 Power
 -----
@@ -104,13 +101,12 @@ Part                                           Power mW
 =============================================  ==========
 SRAM macros, 18 (Liberty power and assumed)    103.74
 registers (sequential)                         5.56
-clock tree (buffers and clock gates)           5.97
+clock tree (buffers and clock gates)           5.01
 logic (combinational)                          2.55
-total                                          117.83
+total                                          116.86
 =============================================  ==========
 
-Power is the sign-off command's in the whole run of b972929 (1.2:
-116.61 mW, 4.71 mW of it in the clock tree), at the
+Power is the sign-off command's in the whole run of 8612d78, at the
 typical corner in the func mode,
 with activity from the workload simulation (two lanes, every bandwidth,
 core_clk at 709 ps). The activity comes from a run without cell delays,
@@ -189,7 +185,7 @@ In the shift mode both clocks run at 5.0 ns with ``scan_en`` and
 whose four flops are not scanned. Each hop goes from QN to the next scan
 input, so the data is inverted at every flop. Every chain has an even
 number of flops, and no chain inverts from end to end in release 1.3
-(``scripts/check_scan.sh`` on the final netlist of b972929; in 1.1 chains
+(``scripts/check_scan.sh`` on the final netlist of 8612d78; in 1.1 chains
 0 and 12 did, through an inverter before ``scan_out``). The 182 spare
 flops are on no chain, with SE and SI tied low.
 
@@ -199,7 +195,7 @@ launches. Each chain keeps its flops and its length, but the order within
 it differs from 1.0's, and from that of 1.1's first candidate (204bac9),
 whose clock branches differ. Releases 1.2 and 1.3 have new clock branches
 again, so test patterns for 1.3 must be generated from its final netlist
-of b972929, whose chain order ``scripts/gate_netlist.py chains`` traces.
+of 8612d78, whose chain order ``scripts/gate_netlist.py chains`` traces.
 
 Macros
 ------
@@ -215,18 +211,17 @@ those views do.
 Margins inside the block
 ------------------------
 
-The worst slacks inside the block are +9.3 ps of setup (func mode, slow
-corner) and +4.0 ps of hold (fast corner, both modes), from the whole run
-of b972929 (1.2: +5.6 and +3.5 ps; 1.1: +10.4 and +3.7 ps; 1.0: +6.2 and
-+7.2 ps). They are read with the block's own
-extraction, its ideal clock sources and its port budgets. Release 1.1
-takes out the hold buffers that the block's extraction shows beyond a
-5 ps margin at the router, so its hold margin at sign-off is smaller than
-1.0's. A top that times the block flat brings its own clock arrivals at
-the two clock pins and its own extraction around the macro, so it must
-time hold inside the block again there: 4.0 ps is all the hold margin that
-the block keeps, and a top that reads hold inside a block some 4 to 6 ps
-worse than the block alone would need to pad the worst ends.
+The worst slacks inside the block are +3.1 ps of setup (func mode, slow
+corner) and +3.9 ps of hold (fast corner, both modes), from the whole run
+of 8612d78. They are read with the block's own extraction, its ideal clock
+sources and its port budgets. The ECO takes out the hold buffers that the
+block's extraction shows beyond a 5 ps margin at the router, so little
+hold margin is left at sign-off. A top that times the block flat brings its
+own clock arrivals at the two clock pins and its own extraction around the
+macro, so it must time setup and hold inside the block again there: 3.1 ps
+and 3.9 ps are all the margins that the block keeps, and a top that reads
+hold inside a block some 4 to 6 ps worse than the block alone would need to
+pad the worst ends.
 
 Metal-only fixes
 ----------------

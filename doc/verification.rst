@@ -72,8 +72,8 @@ same checks give 833 of 837 lines and 416 of 418 branches, with the same two
 points uncovered, and the same mutant figures. None of the drawn mutants
 falls in the ID logic.
 
-On the RTL and bench of release 1.3 (the record runs of 41dd3b8 and
-b972929, the same RTL and bench) the same checks give 831 of 835 lines and 418 of 420 branches, with the same two
+On the RTL and bench of release 1.3 (the record runs of 41dd3b8,
+b972929 and 8612d78, the same RTL and bench) the same checks give 831 of 835 lines and 418 of 420 branches, with the same two
 points uncovered, and catch 30 of 30 mutants and 20 of 20 in control
 logic. The record run of 8d29b2c, before the gap sweep of the ``framing``
 run, left one control mutant of the phase tracker's clear alive

@@ -427,3 +427,99 @@ which was not traced. The change was reverted (098462e, with the hook
 comments of 950cf53 in 5740633), so the layout files are again those of
 b972929. Still to do before it can return: bound a tap's wire by the slew
 limit (or price macros as before), and find where the drop rose.
+
+Release 1.3, second layout: relays on long tap wires
+----------------------------------------------------
+
+Cause of the slew and the drop of route-22
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe of route-22's routed database (its own build of 24a04f3, final
+SPEF, slow corner) listed every tap with the distance from the tapped net's
+driver to the pin that the tap feeds and the slew at that pin. Eight of its
+51 taps drove more than 150 um: ``macro_tap_7`` ran 310.6 um from
+``clknet_1_0_0_core_clk`` to ``clkbuf_leaf_116_core_clk/A`` (309.1 ps of
+slew, 97 ps from the tap's input to that pin), and ``branch_tap_10`` ran
+329.5 um to pair 3's capture gate (236.4 ps). Up to about 150 um the wire
+costs some 0.15 ps/um, as priced; beyond it the delay grows with the square
+of the length (about 0.3 ps/um at 310 um), so the linear price chose far,
+high nets that a short wire could not have reached in time.
+
+The drop followed from the same wires. The supply grid of route-22 equals
+that of route-21 (the DEF's SPECIALNETS section is byte for byte the same),
+its total power was lower (117.03 against 117.8 mW), and its worst points
+are the same two cells (``clkbuf_leaf_64_core_clk`` on VDD, ``_100922_`` on
+VSS). Read from the two runs' drop tables, the power of the macro leaf
+buffers at those points rose with their input slew: ``clkbuf_leaf_64``
+from 18 to 36 uW (fed over 147.6 um), ``clkbuf_leaf_116`` from 50 to 84 uW
+and ``clkbuf_leaf_118`` from 36 to 48 uW (both fed over 310 um). A slow
+input edge keeps both transistors of a large buffer on for longer, and
+these buffers stand in the rows at y = 80 to 100 um, where the drop rose
+by 3 to 5 mV.
+
+Attempts
+~~~~~~~~
+
+Each row is the flow at 8 threads (6 where marked) in a worktree of
+2f46686 with the changes of 24a04f3 applied again and the row's change
+uncommitted, from the clock tree on (``make eco clock-branches``), read as
+in the rows above; setup and hold are the router's on the final
+extraction of ``make eco``. A row adds its change to the row above it
+unless it says otherwise.
+
+==========================================================  ==========  ==========  ===============
+Change                                                      Before ECO  After ECO   Setup / hold at
+                                                            ps          ps          the router, ps
+==========================================================  ==========  ==========  ===============
+tree-15-1: a net whose driver stands more than 130 um from  123.6       124.1       not read
+the fed pin is not tapped
+tree-15-2: the same at 170 um (6 threads)                   122.2       144.4       not read
+tree-15-3: instead, wires over 130 um are cut into equal    41.7        51.6        not read
+lengths by relay buffers, each priced as a tap
+tree-15-4: relays from 160 um (6 threads; not kept)         66.6        74.8        0.0 / +5.3
+tree-15-5: relays from 130 um; pads of a tapped group go    44.2        44.6        -1.0 / +5.3
+after its tap and relays; useful skew keeps every register
+within 45 ps of the earliest
+tree-15-6: ends still short get the next drive strength of  44.2        44.6        -3.7 / +5.3
+the slowest cell on their path (not kept)
+tree-15-7: instead, failing registers get pads of their     44.2        51.1        -1.1 / +5.1
+own in each ECO round (not kept)
+tree-15-8: instead, only the ends still short after the     44.2        44.6        -1.0 / +5.3
+late setup passes do, within 45 ps of the earliest
+tree-15-9: those pads bounded by the 50 ps target itself    44.2        48.9        +1.6 / +5.3
+(commit 8612d78)
+tree-15-10: tree-15-9 with both bounds at 48 ps (6          44.2        44.6        -1.0 / +5.3
+threads; not kept)
+==========================================================  ==========  ==========  ===============
+
+Bounding the wire alone (tree-15-1 and -2) left the far groups, pair 0's
+capture group and pair 1's address group among them, with no net near
+enough that is early enough: in tree-15-1 they stood 74 and 55 ps after the
+mean of the ungated registers. Relays keep the
+reach: a 310 um wire becomes three of about 103 um, priced with two
+relays at 44 ps more, and the edge at the end stays fast. In tree-15-3 the ECO made the
+rotator slot groups 14 ps later and pair 0's and pair 1's address groups
+13 ps later. For rotator slot 5 a probe traced it to ``clkbuf_4_0__f_core_clk/A``, 137.1 ps before
+the ECO and 147.3 ps after it: the ECO's pads in front of two taps changed
+the pins of ``clknet_3_1_0_core_clk``, and the net's new route reached that
+pin later. Its latest registers were three ``u_angle`` leaves that useful skew had
+delayed by 11 to 23 ps. Tree-15-5 mends both, but one lane 1 end
+(``u_backend.g_lane[1].g_stream[4].u_rotator.imag_real[26]``) stayed at
+-1.0 ps on the router's extraction: it is launched by the late end of the
+unmap group (1,228 registers) and captured in the rotator group, which
+holds port registers, so no group pad was allowed. Every cell of its path
+is already SLVT, and a probe found that a larger drive of any of its slow
+cells made it worse (XNOR2x1 to x2: -10.7 ps), since the larger input
+loads the stage before; tree-15-6 showed the same. Pads on single
+registers in every round (tree-15-7) padded at least 29 clock nets in round
+0, where setup read -23 ps, and raised the spread. A pad on the two failing registers' own
+clock net adds 23.7 ps on placement estimates (BUFx4f; BUFx2 25.6 ps),
+which the 45 ps bound refused (tree-15-8: at most 19.8 ps); with
+the 50 ps target as the bound for those last pads, which only their own
+nets follow, the end reads +1.6 ps and the latest registers 295.4 ps
+(tree-15-9).
+
+Tree-15-9 has 35 taps and 17 relays, the worst slew on a tap's chain is
+84.1 ps at the slow corner (route-22: 309.1 ps), and the router's
+vectorless clock power (as above) is 9.92 mW (route-22's flow: 10.1 mW;
+b972929: 10.9 mW).

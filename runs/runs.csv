@@ -65,3 +65,14 @@ tree-14-7,uncommitted tree,rtl,ECO (spread 47.2 / 48.8 ps),-5.4,,5.1,0,0,,clock_
 tree-14-8,uncommitted tree (flow of 24a04f3),rtl,ECO (spread 48.4 / 51.0 ps),3.1,,5.1,0,0,,clock_tree_branches.rst
 tree-14-9,uncommitted tree,rtl,ECO (spread 96.0 / 89.4 ps; not kept),0.7,,-0.9,0,0,,clock_tree_branches.rst
 route-22,24a04f3 (clean clone),rtl,whole sign-off from a clean clone (FAIL electrical: one clock slew pin; reverted),8.2,0.0,3.1,0,0,14161,clock_tree_branches.rst
+tree-15-1,2f46686 + flow of 24a04f3 + tap wire bound 130 um (uncommitted),rtl,ECO (spread 123.6 / 124.1 ps; not kept),,,,0,,,clock_tree_branches.rst
+tree-15-2,uncommitted tree (bound 170 um; 6 threads),rtl,ECO (spread 122.2 / 144.4 ps; not kept),,,,0,,,clock_tree_branches.rst
+tree-15-3,uncommitted tree (relays from 130 um),rtl,ECO (spread 41.7 / 51.6 ps),,,,0,,,clock_tree_branches.rst
+tree-15-4,uncommitted tree (relays from 160 um; 6 threads),rtl,ECO (spread 66.6 / 74.8 ps; not kept),0.0,,5.3,0,0,,clock_tree_branches.rst
+tree-15-5,uncommitted tree,rtl,ECO (spread 44.2 / 44.6 ps),-1.0,,5.3,0,0,,clock_tree_branches.rst
+tree-15-6,uncommitted tree,rtl,ECO (spread 44.2 / 44.6 ps; not kept),-3.7,,5.3,0,0,,clock_tree_branches.rst
+tree-15-7,uncommitted tree,rtl,ECO (spread 44.2 / 51.1 ps; not kept),-1.1,,5.1,0,0,,clock_tree_branches.rst
+tree-15-8,uncommitted tree,rtl,ECO (spread 44.2 / 44.6 ps),-1.0,,5.3,0,0,,clock_tree_branches.rst
+tree-15-9,uncommitted tree (flow of 8612d78),rtl,ECO (spread 44.2 / 48.9 ps),1.6,,5.3,0,0,,clock_tree_branches.rst
+tree-15-10,uncommitted tree (6 threads; not kept),rtl,ECO (spread 44.2 / 44.6 ps),-1.0,,5.3,0,0,,clock_tree_branches.rst
+route-23,8612d78 (clean clone),rtl,whole sign-off from a clean clone (PASS),3.1,0.0,3.9,0,0,14158,signoff_final.rst

@@ -4,6 +4,88 @@ Whole sign-off of the routed layout
 Release 1.3
 -----------
 
+A clean clone of commit 8612d78 with an empty build folder, then ``make
+signoff SIGNOFF_FLAGS=--record``, which built the flow from synthesis to
+GDS at 8 threads and ran ``signoff run signoff/ndpsync.toml -j 12 --record``
+and every script of ``make routed-checks`` (run route-23). The clone stood
+where the locked copy of the limits is found, and the pending list was
+empty. Both modes were timed at the slow, typical and fast corners. The
+whole ``make`` took 110 min and exited 0. The routed DEF of the clone was
+byte for byte that of the trial build tree-15-9 (``runs/clock_tree_branches.rst``,
+md5 9fbd2190...). The sign-off command's last line read::
+
+   SIGNOFF PASS ndpsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Timing, clocks, layout, power and goals, the worst item of each kind::
+
+   pass setup/func/SS : 0.003125 ns (at least 0), u_backend.g_lane[0].u_unmap.g_part[1].g_stream[0].value[1]$_DFF_P_/QN to u_backend.g_lane[0].g_stream[0].u_rotator.imag_real[22]$_DFF_P_/D
+   pass output_setup/func/SS : 0.090267 ns (at least 0), u_control.address[10]$_DFF_P_/QN to s_fft_tready
+   pass hold/func/FF : 0.003886 ns (at least 0), u_backend.transport[95]$_DFF_P_/QN to u_backend.g_lane[0].u_unmap.g_part[1].sum_12[16]$_DFF_P_/D
+   pass setup/shift/SS : 3.6096 ns (at least 0), s_fft_tlast to u_correlator.u_sample_gate.u_icg/ENA
+   pass port_skew/func/SS/core_clk : 0.01848 ns (at most 0.03545), u_correlator.beat_pulse$_SDFF_PP0_/CLK at 0.2553, mean 0.2738; 0 of 749 port registers over
+   pass slew/func/TT : 45.976 ps (at most 60), g_pair[1].u_channel.capture_data[63]$_DFF_P_/CLK; 0 of 11822 pins over
+   pass rules : 0 violations
+   pass drop/VDD : 1.7279 % (at most 2), 12.1 mV at clkbuf_leaf_64_core_clk (84.294, 86.13)
+   pass drop/VSS : 1.3816 % (at most 2), 9.67 mV at clkbuf_leaf_46_core_clk (303.156, 85.86)
+   pass total : 116.9 mW on the run test=workload, mode func, corner TT
+   pass placed_cells : 99565 (at most 1.0129e+05)
+
+The electrical check passed at every corner in both modes (13 of 13
+items), where route-22 had failed it at one macro leaf. The project's
+scripts, from the same ``make signoff``::
+
+   LATENCY max 11 cycles from bank address register to estimate output register, bound 12
+   rtl: RESET-X PASS: no control output unknown in 64 cycles after reset
+   SCAN PASS: 16 chains shift, 2372 cycles
+   read data route (routed): worst 104.1 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[196], limit 160 um
+   SLVT share: 18,652 of 99,565 placed standard cells, 18.7%, limit 35%
+   pins: 826 placed, 826 listed, 0 faults
+   check_clock_slew: PASS: 18 macros; register 64.9 ps at slow, register 46.4 ps at typical, register 45.4 ps at fast, macro 51.7 ps at slow, macro 46.6 ps at typical, macro 44.0 ps at fast
+   build/flow/6_final.v: no instance shares its name with a net or port
+   farthest cell: _119187_ at (292.63, 247.45) um, 31.5 um from cluster 27 (logic strip), reach 33 um, mean 18.5 um over 98,291 cells, 0 beyond
+
+=====================================  ===============  ===============
+Figure                                 b972929          8612d78
+                                       (route-21)       (route-23)
+=====================================  ===============  ===============
+Setup slack, func, slow corner         +9.3 ps          +3.1 ps
+Hold slack, fast corner                +4.0 ps          +3.9 ps
+Port register skew, worst              28.1 ps          18.5 ps
+Register clock-pin slew, typical       52.3 ps          46.0 ps
+Static drop, VDD and VSS               1.37%, 1.26%     1.73%, 1.38%
+Power on the workload                  117.8 mW         116.9 mW
+Clock tree power, typical              5.97 mW          5.01 mW
+Placed cells                           99,900           99,565
+Cell area                              14,184 um2       14,158 um2
+Wire length                            977,924 um       973,941 um
+core_clk register spread, slow,        81.8 / 78.0 ps   44.2 / 48.9 ps
+before / after the ECO (router)
+Sign-off ``clock_skew_ns`` figure      75.9 ps          47.3 ps
+=====================================  ===============  ===============
+
+The register spread of 8612d78 is that of tree-15-9, whose routed DEF is
+the same. Power at the typical corner was 103.74 mW in the macros, 5.56 mW
+in the registers, 5.01 mW in the clock tree and 2.55 mW in logic, 2.72 mW
+of it leakage (116.86 mW in all). The notes of the run were those of
+route-21: 107,170 stock markers in 14 rules in the deck's 219 windows, and
+2,136 of 40,496 RTL compare points on 20,000 random cycles. Setup inside
+the block fell from +9.3 to +3.1 ps: the worst path is of the same kind as
+before (lane 0's unmap registers into its rotator), and the router's
+extraction read it at +1.6 ps after the last ECO step
+(``runs/clock_tree_branches.rst``).
+
+The drop at the worst VDD point, the same macro leaf buffer as in route-21
+and route-22, read 1.73% (route-22: 1.92%). Of the 52 tap and relay buffers,
+19 stand in the short rows of the macro channels, where a relay's straight
+line to its load runs and no long row lies within reach of the tap moves.
+
+Release 1.3, first signed-off layout
+------------------------------------
+
+The layout of b972929 passed its whole run but missed the 117.0 mW power
+target and the 50 ps register spread target, which the layout of 8612d78
+above meets.
+
 A clean clone of commit b972929 with an empty build folder, then ``make
 signoff SIGNOFF_FLAGS=--record``, which built the flow from synthesis to
 GDS at 8 threads and ran ``signoff run signoff/ndpsync.toml -j 8 --record``
