@@ -523,3 +523,14 @@ Tree-15-9 has 35 taps and 17 relays, the worst slew on a tap's chain is
 84.1 ps at the slow corner (route-22: 309.1 ps), and the router's
 vectorless clock power (as above) is 9.92 mW (route-22's flow: 10.1 mW;
 b972929: 10.9 mW).
+
+Whole run of 8612d78 (route-23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of 8612d78 with an empty build folder, then ``make signoff
+SIGNOFF_FLAGS=--record`` (sign-off at 12 jobs, 110 min in all). Its routed
+DEF is byte for byte that of tree-15-9. The sign-off command read **SIGNOFF
+PASS** with 28 checks passed (``runs/signoff_final.rst``): the electrical
+check passed at every corner, the drop read 1.73% on VDD and 1.38% on VSS,
+the power 116.9 mW with 5.01 mW in the clock tree, and the ``clock_skew_ns``
+figure 47.3 ps.
