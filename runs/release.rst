@@ -1,6 +1,49 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Run release-6. A clean clone of main at commit bd20bd4, with an empty
+build folder, then::
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+which built the flow from synthesis to GDS at 8 threads, ran ``signoff run
+signoff/ndpsync.toml -j 12 --release`` and every script of ``make
+routed-checks``. ``make`` exited 0 after 102 min; the CI command ran on
+another clean clone of bd20bd4 beside it for its first 30 min, at a lower
+priority, and passed. Commit bd20bd4 changes no file that the layout is
+built from since 8612d78, the commit that the record run (route-23) signed
+off, and ``signoff/pending`` is empty. The fresh build's routed DEF, final
+netlist and SPEF are byte for byte those of the record run's build.
+
+The sign-off command's last line read::
+
+   SIGNOFF PASS ndpsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record comparison, the goals and the lock, in part::
+
+   pass listed : 0 figures are not in runs/signoff.csv (--record writes them)
+   pass measured : 0 recorded figures were not measured
+   pass setup_slack_ns : 0.003125, recorded as 0.003125 (within 0.0142)
+   pass hold_slack_ns : 0.003886, recorded as 0.003886 (within 0.0142)
+   pass power_mw : 116.86, recorded as 116.86 (within 2.34)
+   pass wire_length_um : 9.7394e+05, recorded as 9.7394e+05 (within 1.95e+04)
+   pass placed_cells : 99565 (at most 1.0129e+05)
+   pass die_area_um2 : 1.0765e+05 (at most 1.077e+05)
+   pass files : 0 of 1 locked files are missing or changed
+
+The record comparison passed 21 of 21 items, and the goals 7 of 7. The
+project's scripts in the same ``make`` printed the record run's lines::
+
+   LATENCY max 11 cycles from bank address register to estimate output register, bound 12
+   SCAN PASS: 16 chains shift, 2372 cycles
+   read data route (routed): worst 104.1 um at g_pair[2].u_channel.u_bank_b.u_macro rd_out[196], limit 160 um
+   SLVT share: 18,652 of 99,565 placed standard cells, 18.7%, limit 35%
+   build/flow/6_final.v: no instance shares its name with a net or port
+   farthest cell: _119187_ at (292.63, 247.45) um, 31.5 um from cluster 27 (logic strip), reach 33 um, mean 18.5 um over 98,291 cells, 0 beyond
+
 Release 1.2
 -----------
 

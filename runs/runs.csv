@@ -76,3 +76,4 @@ tree-15-8,uncommitted tree,rtl,ECO (spread 44.2 / 44.6 ps),-1.0,,5.3,0,0,,clock_
 tree-15-9,uncommitted tree (flow of 8612d78),rtl,ECO (spread 44.2 / 48.9 ps),1.6,,5.3,0,0,,clock_tree_branches.rst
 tree-15-10,uncommitted tree (6 threads; not kept),rtl,ECO (spread 44.2 / 44.6 ps),-1.0,,5.3,0,0,,clock_tree_branches.rst
 route-23,8612d78 (clean clone),rtl,whole sign-off from a clean clone (PASS),3.1,0.0,3.9,0,0,14158,signoff_final.rst
+release-6,8612d78 (clean clone at bd20bd4),rtl,release sign-off from a clean clone (PASS),3.1,0.0,3.9,0,0,14158,release.rst
